@@ -1,6 +1,6 @@
-====================================
+======================================
 Kersantite-SFT interface specification
-====================================
+======================================
 
 1 Top-level ports
 =================
@@ -157,9 +157,9 @@ access to an address that is not listed reads 0, ignores the write and answers O
                                               [15:8] banks measured
    =======  ============  ====  ============  ==============================================
 
-ITER_CYCLES counts core cycles from the cycle in which the first request of an
-iteration is performed at a bank to the cycle in which the iteration's last write is
-performed, both included. A single iteration measures 1,744 slots. TRIP_i comes from
+ITER_CYCLES counts the core cycles of the slots from the one in which the first
+request of an iteration is performed at a bank to the one in which its last write is
+performed, both slots included. A single iteration measures 1,744 slots. TRIP_i comes from
 the lane's round-trip meter (spec section 4), which counts from the cycle in which the
 request leaves the lane's port register to the cycle in which the data stands in the
 lane's read data register.

@@ -78,7 +78,7 @@ same bank as the read.
 Lanes visit one RE 221 slots apart, or 173 across the wrap, so every read of an RE
 comes at least 149 slots after the previous lane's write of it. The crossbar has no
 arbitration and no address comparison. The order in which lanes visit subcarrier k
-is the order of (13k - 221i) mod 1,720 over the lanes i. Section 3 defines the results
+is the ascending order of (13k - 221i) mod 1,720 over the lanes i. Section 3 defines the results
 by that order.
 
 2.3 Round trip
@@ -188,7 +188,8 @@ a grid starts. The known symbol of RE (k, l) at step phi is
 
     g = rot((theta0 + phi (l - 6)) mod 65,536)
 
-so the ramp is referenced to the middle symbol. The previous iteration's symbol
+so the ramp is referenced to the middle symbol. phi is held as a 16-bit pattern and
+phi (l - 6) is taken modulo 65,536, so its signed and unsigned readings agree. The previous iteration's symbol
 g_prev uses phi_prev in place of phi.
 
 ``rot(theta)`` is a CORDIC rotation. With q = theta >> 14 and z = theta mod 16,384,
@@ -221,7 +222,8 @@ written over A. Each RE of the subcarrier is then written back as
 
     R' = sat16(e - cmul(H, g))
 
-The channel power of the iteration is P = sum over k and a of (H.I^2 + H.Q^2) >> 10.
+The channel power of the iteration is P = sum over k and a of ((H.I^2 + H.Q^2) >> 10), the
+shift applied to each term.
 
 3.5 Frequency update
 --------------------
@@ -236,16 +238,18 @@ each lane sums over subcarriers and antennas, with full products and no scaling,
     S_1 += (sat18(Z_1) conj(wA)) >> 10,   S_2 += (sat18(Z_2) conj(wA)) >> 10
     S_3 += (sat18(Z_3) conj(wB)) >> 10,   S_4 += (sat18(Z_4) conj(wB)) >> 10
 
-Weighting each sync symbol by the other pair avoids the null that a weight of conj(H)
+Each component of an exact product is shifted right by 10 before it is added. C, wA
+and wB use Z as computed, and only the S products saturate it. Weighting each sync
+symbol by the other pair avoids the null that a weight of conj(H)
 has at a step of a thirteenth of a turn. At the end of the iteration, with m the
 largest magnitude among the eight components of S_1 to S_4 and s = max(0, bitlen(m) -
-14):
+14), where bitlen(m) is the number of bits of m and 0 for m = 0:
 
     S'_l = S_l >> s
     V = S'_2 conj(S'_1) + S'_4 conj(S'_3)
 
 computed exactly. The angle of V is taken by CORDIC vectoring. V = 0 gives angle 0.
-Otherwise, with m2 the larger of |V.I| and |V.Q| and s2 = max(0, bitlen(m2) - 14),
+Otherwise, with m2 the larger of abs(V.I) and abs(V.Q) and s2 = max(0, bitlen(m2) - 14),
 x = V.I >> s2, y = V.Q >> s2 and z = 0. If x < 0, x and y are negated and z = 32,768.
 Then for i = 0 to 13, with s = +1 if y >= 0 and -1 otherwise:
 
@@ -293,7 +297,8 @@ regenerations (one per antenna), and, spread over the subcarrier, eight frequenc
 products, two normalizations and two power products. That is 90 products per
 subcarrier against 104 multiplier cycles with four multipliers and 117 with three.
 
-Read data of a slot returns three slots later. The estimate of a subcarrier is known
+Read data of a slot reaches the lane eight cycles after the lane sees the slot start,
+which is four slots later with two-cycle slots and three with three-cycle slots. The estimate of a subcarrier is known
 within nine slots of its last read, and each RE is regenerated and written back 24
 slots after its read. The lane holds the 24 REs in flight, with e for both antennas
 and g, in a write-back buffer that shifts once a slot.
@@ -304,7 +309,10 @@ loading. The lane reads it only in the first cycle of a slot.
 The round-trip meter of a lane works in the first iteration of each grid. When it is
 idle and the lane issues a read, it records the bank and address and counts cycles
 until the lane read data register holds a word whose bits 10:0 equal {bank, address}.
-It keeps the longest count and a mask of the banks measured, until a meter clear. It
+Until all eight banks have been measured, a measurement starts only on a bank not
+measured yet, because with two-cycle slots the meter would otherwise meet the same
+banks each time. It keeps the longest count and a mask of the banks measured, until a
+meter clear. It
 drops a measurement after 15 cycles. It is meant for a probe grid in which bits 10:0
 of each RE word hold its bank and word address.
 
@@ -318,13 +326,13 @@ a stub.
 
 .. table::
 
-   ===================  ===============  ===========  ==========================================
-   Instance             Macro            Wrapper      Contents
-   ===================  ===============  ===========  ==========================================
-   u_grid0, u_grid1     fakeram_256x64   sft_sram_256x64  residual grid, ping-pong, words 0 to 214
-   u_chan               fakeram_256x64   sft_sram_256x64  estimate A of subcarriers 0 to 131
-   u_sym                fakeram7_128x64  sft_sram_128x64  two QPSK sets, 44 words each
-   ===================  ===============  ===========  ==========================================
+   ===================  ===============  ================  ========================================
+   Instance             Macro            Wrapper           Contents
+   ===================  ===============  ================  ========================================
+   u_grid0, u_grid1     fakeram_256x64   sft_sram_256x64   residual grid, ping-pong, words 0 to 214
+   u_chan               fakeram_256x64   sft_sram_256x64   estimate A of subcarriers 0 to 131
+   u_sym                fakeram7_128x64  sft_sram_128x64   two QPSK sets, 44 words each
+   ===================  ===============  ================  ========================================
 
 Symbol set s occupies words 64s to 64s + 43 of u_sym. Word w holds subcarriers 3w,
 3w + 1 and 3w + 2 in bits 17:0, 35:18 and 53:36. Within a subcarrier's 18 bits, pair j
@@ -388,21 +396,32 @@ of one clock and one level.
 8 Floorplan
 ===========
 
-The die is a square of about 382 um. A horizontal spine of 30 um runs west to east
-through its middle. Partitions u_part0 to u_part3 stand above it with their port edge
-south, and u_part4 to u_part7 below it, mirrored (MX), with their port edge north.
-Plain channels are 10 um between neighbours and 6 um at the die edge. The crossbar
-lies at the spine centre, grid ingest and source load at its west end, residual and
-report at its east end, and AXI4-Lite with iteration control at the centre, reached
-from the south edge through the channel between u_part5 and u_part6.
+The die is a square of 382 um. A horizontal spine of 30 um runs west to east through
+its middle. Partitions u_part0 to u_part3 stand above it with their port edge south,
+and u_part4 to u_part7 below it, mirrored (MX), with their port edge north. Plain
+channels are 10 um between neighbours and 6 um at the die edge. The crossbar lies at
+the spine centre, grid ingest and source load at its west end, residual and report at
+its east end, and AXI4-Lite with iteration control at the centre, reached from the
+south edge through the channel between u_part5 and u_part6. The scan ports are on the
+north edge.
 
-The partition outline is about 85 x 170 um (aspect 2.0). Its port edge carries the
-pins on M3 and M5, with a register band about 10 um deep behind it. The grid macros
-stand on one long side next to the band, and the channel and symbol stores on the
-other, flush with the core edge and with their pins facing inward. Partitions route
-on M1 to M6. M6 over a partition is divided into bands of 48 tracks, of which 16
-belong to the top, and the partition draws its M6 straps and routes only in its own
-bands. The top routes signals up to M7, and M8 and M9 carry its power grid.
+The partition outline is planned at 85 x 170 um (aspect 2.0) and is fixed at RTL
+freeze. Its port edge is a short side. It carries every partition pin, on M3 and M5,
+with a register band about 10 um deep behind it. The grid macros stand on one long
+side next to the band, and the channel and symbol stores on the other, flush with the
+core edge and with their pins facing inward.
+
+Partitions route on M1 to M6. M6 over a partition is divided into bands of 48 tracks
+(3.072 um), of which 16 (1.024 um) belong to the top. The partition draws its M6
+straps and routes only in its own 32 tracks of each band, and its abstract is written
+from its real shapes, so the top's bands stay open. The top routes signals up to M7,
+and M8 and M9 carry its power grid.
+
+The lower row must keep its mirrored M6 tracks on the top's own tracks (pitch
+0.064 um, offset 0.016 um). This holds when the partition height plus the y origin of
+the row is an odd multiple of 0.032 um.
+
+Section 11 derives the sizes of this section.
 
 9 Budgets
 =========
@@ -411,18 +430,334 @@ bands. The top routes signals up to M7, and M8 and M9 carry its power grid.
 -------------------
 
 Every partition port is registered in the port band, so the path inside the partition
-from a pin to its register, or from a register to its pin, is short. The partition's
-budget gives the top 70% of the period (622 ps) for each crossing and keeps 30%
-(267 ps) inside the partition.
+from a pin to its register, or from a register to its pin, is short. Each crossing of
+the top, between a partition pin and a top register, has 70% of the core period
+(622 ps) at the top and 30% (267 ps) inside the partition. Section 11.4 estimates the
+round trip against these shares.
 
 9.2 Static IR drop
 ------------------
 
 The 2.5% limit per rail is shared between the levels, since their drops add: 0.7%
-inside a partition and 1.8% at the top.
+inside a partition and 1.8% at the top (section 11.8). Each rail of the top is fed
+from its own bumps on a 50 um pitch, across each bump's pad on M9. M7 straps at most
+10 um apart reach the partitions' M6 straps. The drop of a partition is measured with
+its supplies fed only where these M7 straps cross its own.
+
+9.3 Macro power
+---------------
+
+Macro power is taken as 3.0 mW for each 256x64 and 1.8 mW for each 128x64, which is
+10.8 mW for a partition (section 11.8).
 
 10 Size
 =======
 
-The cell counts of the first synthesis are recorded in the run table. The partition
-is planned at about 26,000 cells and the top at about 15,000.
+The partition is planned at about 26,000 cells and the top at about 15,000, about
+223,000 cells in all. The cell counts of the first synthesis are recorded in the run
+table, and CMULS_PER_LANE is then set to bring the partition nearest its planned
+size. The 16 scan chains of a partition hold at most 9,600 flops, and the 8 chains of
+the top at most 4,800.
+
+11 Derived sizes and margins
+============================
+
+The main sizes and margins follow from the targets as shown below. Delays are first
+estimates from Liberty tables before any placement, and those of the SRAM stages rest
+on the typical-only fakeram model.
+
+11.1 Iteration time
+-------------------
+
+A lane issues requests in the 1,720 slots of an iteration and writes its last RE back
+24 slots after reading it, in slot 1,743, so a single iteration ends after 1,744
+slots. The gap of 40 slots (section 11.2) makes the period 1,760 slots. Both are
+multiples of 8, so every iteration of a grid starts, like the grid, on a free-running
+slot count that is a multiple of 8. The bound is 1,800 slots for either slot length,
+which leaves 56 slots to a single iteration and 40 to the period.
+
+The cycle counts for both slot lengths are listed below.
+
+.. table::
+
+   ==============================  =============  =============
+   Core cycles                     2-cycle slots  3-cycle slots
+   ==============================  =============  =============
+   Single iteration, 1,744 slots   3,488          5,232
+   Period, 1,760 slots             3,520          5,280
+   Bound                           3,600          5,400
+   Margin of a single iteration    112            168
+   Margin of the period            80             120
+   Four iterations, 7,024 slots    14,048         21,072
+   ==============================  =============  =============
+
+The last write of an RE in one iteration comes at least 189 slots before its first
+read in the next, against at least 149 slots between lanes within an iteration
+(section 2.2).
+
+11.2 Frequency update
+---------------------
+
+The update of section 3.5 runs between the last read data of one iteration and the
+first read data of the next, which needs the new phi. With two-cycle slots these
+arrive in slots 1,722 and 1,763, which is 41 slots or 82 cycles apart. With
+three-cycle slots they arrive in slots 1,721 and 1,762, 123 cycles apart. The gap of
+8 slots first planned left 9 slots (18 cycles).
+
+The update takes the normalization of S, two exact complex products, the 14 vectoring
+steps, the add to phi, and the 14-step rotation of the first ramp value of the next
+iteration. At one CORDIC step a cycle this is about 40 cycles. The figure is an
+estimate until the lane pipeline is written.
+
+11.3 Lane multipliers
+---------------------
+
+The complex products that a lane computes for one subcarrier, both antennas together,
+are listed below.
+
+.. table::
+
+   ====================================  ========
+   Job                                   Products
+   ====================================  ========
+   add-back p, 13 symbols                26
+   correlation Z, 13 symbols             26
+   regeneration cmul(H, g), 13 symbols   26
+   frequency sums S_1 to S_4             8
+   normalization of H                    2
+   channel power                         2
+   total                                 90
+   ====================================  ========
+
+The 13 slots of a subcarrier give 13 x 2 x 4 = 104 multiplier cycles with four
+multipliers and 13 x 3 x 3 = 117 with three, a load of 87% and 77%. The six products
+of each slot take 6 of its 8 or 9 multiplier cycles, which leaves 26 or 39 cycles a
+subcarrier for the 12 others. The widest operands are e (18 bits) by g (16 bits) and
+sat18(Z) by wA (15 bits), so each multiplier takes 18 x 16-bit signed operands.
+
+11.4 Round trip
+---------------
+
+The farthest lane pin lies about 200 um from the crossbar, 185 um along the spine
+from the west end of u_part0 and 15 um into the spine. Each stage of the round trip
+to a bank of the far column is estimated below at SS, 0.63 V, 100 C, in ps.
+
+.. table::
+
+   =====  =======================================================  ======  ========
+   Edges  Path                                                     Budget  Estimate
+   =====  =======================================================  ======  ========
+   0-1    lane request register to pin, in the partition           267     205
+   0-1    pin across 200 um and an 8:1 select to the crossbar      622     360
+   1-2    crossbar register across 200 um to the pin               622     305
+   1-2    pin to the bank request register, in the partition       267     100
+   2-3    bank request register to the SRAM inputs                 889     270
+   3-4    SRAM output through the macro select to the port band    889     400
+   4-5    as 0-1, bank read data toward the crossbar               as 0-1  as 0-1
+   5-6    as 1-2, crossbar return to the lane read data register   as 1-2  as 1-2
+   =====  =======================================================  ======  ========
+
+The estimates add a flop's clock to output of 120 ps, a pin driver of 50 ps, 200 um
+of M6 and M7 (11.9 ohm/um) in two buffered segments of 72 ps, an 8:1 select of two
+gates (AO22 and OR4, 155 ps) and a setup time of 20 ps, with the 5% derate and the
+27 ps setup uncertainty. The SRAM stages take the fakeram model's clock to output of
+218 ps and setup of 50 ps, raised by the 10% derate for a typical-only view. The
+farthest crossing then needs about 540 ps of the 889 ps period. Clock skew between
+the levels is not included.
+
+11.5 Partition outline
+----------------------
+
+The outline is sized so that the routed partition comes out at 54% utilization,
+counting standard cells, tap cells and macros over the core. The macros of a
+partition are listed below.
+
+.. table::
+
+   ================  =====  ==============  ==========
+   Macro             Count  Size (um)       Area (um2)
+   ================  =====  ==============  ==========
+   fakeram_256x64    3      16.72 x 42.00   2,106.7
+   fakeram7_128x64   1      16.72 x 21.60   361.2
+   total             4                      2,467.9
+   ================  =====  ==============  ==========
+
+Cell area grows by a factor g of 1.08 to 1.24 from the scan netlist to routing
+(clock tree, repair and the hold buffers of the SRAMs). With A_scan the standard-cell
+area of the partition's scan netlist, the core area and the outline at aspect 2.0 are
+
+    A_core = (g A_scan + 2,467.9 um2) / 0.54
+
+    W = sqrt(A_core / 2),  H = 2 W
+
+A_scan is to be filled from the first synthesis. Until a routed trial gives g, the
+upper value 1.24 is used, so that the routed utilization does not exceed 54%. The
+planned 85 x 170 um (14,450 um2) holds a routed cell area of
+0.54 x 14,450 - 2,467.9 = 5,335 um2, which is an A_scan of 4,302 um2 at g = 1.24.
+A core margin, if the floorplan keeps one, is added to each side.
+
+11.6 Die
+--------
+
+Four partitions stand in each of the two rows, so the die measures
+
+    W_die = 4 W + 3 x 10 um + 2 x 6 um = 4 W + 42 um
+
+    H_die = 2 H + 30 um + 2 x 6 um = 2 H + 42 um
+
+and is square exactly when H = 2 W. The planned outline gives
+4 x 85 + 42 = 2 x 170 + 42 = 382 um. A rounding of the outline to the routing grids
+is taken up in the width of the spine, so the die stays square.
+
+11.7 M6 bands and the die centre
+--------------------------------
+
+M6 runs horizontally at a pitch of 0.064 um in the ASAP7 technology LEF. A band of
+48 tracks is 3.072 um wide, of which the 16 tracks of the top take 1.024 um and the
+32 of the partition 2.048 um. The partition height of 170 um holds 55 whole bands, so
+the top owns 880 M6 tracks over each partition row.
+
+About 1,300 wires cross the north-south centre line of the die. They are the 1,168
+crossbar bits of the four partitions on one side (82 and 64 bits for the lane, 82 and
+64 for the bank), and about 130 bits of the shared write bus and the drain chain. The
+horizontal tracks of the top across that line are listed below.
+
+.. table::
+
+   ==========================  =====  ======
+   Place                       Layer  Tracks
+   ==========================  =====  ======
+   spine, 30 um                M4     625
+   spine, 30 um                M6     468
+   bands over the upper row    M6     880
+   bands over the lower row    M6     880
+   total                              2,853
+   ==========================  =====  ======
+
+M2 in the spine is left to the cells of the crossbar and the streams. The spine alone
+has fewer tracks than there are wires, so the buses of the outer column on each side
+(584 wires) run over the inner partitions in the top's bands, 292 on the 880 tracks
+of each row, and come down to the spine on M7. The spine then carries about
+710 wires on its 1,093 tracks beside the crossbar's own routing. If the 71 status
+bits of each partition are carried in parallel to the east end, 284 more wires cross
+the line, which still fits.
+
+11.8 Static IR drop and macro power
+-----------------------------------
+
+The drop shares are taken of the nominal supply of 0.7 V, which is the supply of the
+kit's typical corner, at which the static drop is analyzed. The 0.63 V of the SS
+corner is the low end of that supply, and shares of it would be 10% smaller. The
+shares in millivolts are listed below.
+
+.. table::
+
+   ==========  =====  =======
+   Level       Share  Drop
+   ==========  =====  =======
+   partition   0.7%   4.9 mV
+   top         1.8%   12.6 mV
+   sum         2.5%   17.5 mV
+   ==========  =====  =======
+
+In its 2.048 um of each band a partition can draw straps many times the minimum
+width. A single top track interleaved with the partition's would have left room for
+a strap of 0.032 um only, at 11.9 ohm/um, whose drop between M7 feeds 10 um apart
+takes the whole partition share.
+
+The macro power that the drop analysis adds is listed below.
+
+.. table::
+
+   ================  =======  ===========================  ==================
+   Macro             Each     Per partition                Block
+   ================  =======  ===========================  ==================
+   fakeram_256x64    3.0 mW   3 macros, 9.0 mW             24 macros, 72.0 mW
+   fakeram7_128x64   1.8 mW   1 macro, 1.8 mW              8 macros, 14.4 mW
+   total                      10.8 mW                      86.4 mW
+   ================  =======  ===========================  ==================
+
+At 0.7 V the macros draw 15.4 mA in each partition and 123 mA in all. The power of
+the standard cells comes from the workload run and is not known yet.
+
+11.9 Back-to-back grids
+-----------------------
+
+With one iteration a grid and eight active lanes, the last write ends a grid after
+1,744 slots and the report of 17 words follows. The next grid starts on the next
+multiple of 8 slots after the report has been sent, in slot 1,760 at the earliest
+with two-cycle slots and in slot 1,752 with three-cycle slots. In that time the macro
+of the previous grid is drained (1,716 cycles) and then filled with the next grid
+(1,716 cycles). The cycles per grid are listed below.
+
+.. table::
+
+   ==========================  =============  =============
+   Core cycles                 2-cycle slots  3-cycle slots
+   ==========================  =============  =============
+   grid start to next start    3,520          5,256
+   drain and fill              3,432          3,432
+   margin                      88             1,824
+   ==========================  =============  =============
+
+The margin holds only while the residual receiver and the FFT do not stall. During
+the drain no macro is free, so grid ingest is held off and source load has every
+cycle that is not the first of a slot, more than the 360 words of a frame need.
+
+11.10 Reset lengths
+-------------------
+
+Each reset is released through two synchronizer stages and two distribution stages.
+Its assertion acts at once on the ready and valid outputs of its domain and reaches
+the registers at the third clock edge after the pin falls. The release reaches them
+at the fourth edge after the pin rises. A pin held low for L cycles therefore resets
+every register of its domain on at least L + 2 edges, which is six edges at the
+minimum length of 4 cycles. Registers behind clock gates take the same edges, since
+the reset is ORed into each gate's enable. Every register that holds a valid, enable
+or state bit takes the reset, so a pipeline is cleared at its first reset edge rather
+than flushed, and data registers behind those bits need no reset.
+
+What the core reset must clear, at its minimum length of 4 core cycles, is listed
+below.
+
+.. table::
+
+   ===============================================  ================  ===================
+   Logic                                            Needs             Has
+   ===============================================  ================  ===================
+   ready and valid of the core streams              assertion         held to release
+   s_axi_awready and s_axi_wready                   assertion         held to release
+   lanes, crossbar stages, banks, frames, meters    1 edge            6 edges
+   AXI command in flight, one AXI cycle             2 edges           6 edges
+   ===============================================  ================  ===================
+
+A write accepted just before the assertion can reach the core while its registers are
+in reset. It is then lost, which changes nothing, because the only core state that an
+AXI write sets is the meters, and the reset clears them. The SRAM contents are not
+cleared, since every macro becomes free and a cleared macro is never drained.
+
+The release of the core reaches s_axi_awready and s_axi_wready through one more
+stage of the core's synchronizer, clocked by axi_aclk. It is cleared with the other
+stages and samples the core's last reset stage, so the readies rise one or two core
+cycles after the core's release. A core_clk register cannot drive the readies,
+because when launched at the core edge in the middle of an AXI cycle it would have
+888.89 ps to the next axi_aclk edge, less than the 890 ps output delay of AXI4-Lite.
+
+What the register reset must clear, at its minimum length of 4 axi_aclk cycles, is
+listed below.
+
+.. table::
+
+   ===============================================  ================  ===================
+   Logic                                            Needs             Has
+   ===============================================  ================  ===================
+   AXI ready and valid outputs                      assertion         held to release
+   registers, handshake state, command toggle       1 AXI edge        6 AXI edges
+   grid start in the core                           1 core edge       12 core edges
+   ===============================================  ================  ===================
+
+The core takes the state of the register domain's last reset stage through the
+synchronous crossing and starts no grid while it is set. A command that the core has
+already taken completes there, because the core is not reset. The two resets touch
+separate registers, apart from the AXI write readies that both hold low, so they may
+overlap in any order.

@@ -45,6 +45,7 @@ package sft_pkg;
   localparam int XBAR_FWD_DELAY    = 4;
   localparam int BANK_REQ_DELAY    = 5;
   localparam int XBAR_RET_DELAY    = 8;
+  localparam int GRID_RD_LATENCY   = 3;
 
   // ---------------------------------------------------------------------------
   // Source frame and symbol store
