@@ -101,9 +101,12 @@ Other bits of the header and bits 63:54 of symbol words are ignored. Frames are 
 to grids in order: the first complete frame after a core reset goes with the first
 grid that starts, and so on. A frame is complete at its 360th word. A word with
 src_in_first always restarts the frame at word 0, and a word without it that arrives
-when no frame is partly received is discarded. src_in_ready is low while a complete
-frame waits for its grid (one frame can wait), in the first cycle of each slot, and
-in each cycle in which grid ingest transfers a beat.
+when no frame is partly received is discarded. Each word is taken into a one-word
+register and written onto the shared bus in a cycle that neither a fill write nor the
+first cycle of a slot uses, so grid ingest has priority. src_in_ready depends only on
+that register being free and on no complete frame waiting for its grid (one frame can
+wait), never on grid ingest in the same cycle. A frame counts as waiting from the
+slot start after its last word has been written.
 
 2.3 Report
 ----------
@@ -126,7 +129,10 @@ rpt_out_last the last word, which is the header itself when no lane is active.
    lane 2nd    31:0    channel power P of the last iteration (spec 3.4)
    ==========  ======  =========================================================
 
-Unlisted bits are 0. The report buffer holds one report. The next grid does not start
+Unlisted bits are 0. A grid ends at the first slot start after its last bank write.
+The report is then copied into the report buffer, GRID_COUNT counts up and the macro
+is drained. The next grid may start from that slot on, on a multiple of 8 slots. The
+report buffer holds one report. The next grid does not start
 until it has been sent in full, so report backpressure delays the next grid and never
 changes a report.
 
@@ -149,9 +155,9 @@ access to an address that is not listed reads 0, ignores the write and answers O
    0x04     CONFIG        RW    0x00000030    [0] enable, [5:4] iterations - 1
    0x08     STATUS        RO                  [0] core in reset, [1] grid in process,
                                               [2] source frame waiting, [3] report pending
-   0x0C     GRID_COUNT    RO    0             grids finished since a core reset
+   0x0C     GRID_COUNT    RO    0             grids finished since a core reset, wraps
    0x10     SLOT_CYCLES   RO    2 or 3        core cycles per slot
-   0x14     ITER_CYCLES   RO    0             longest iteration since a meter clear
+   0x14     ITER_CYCLES   RO    0             [15:0] longest iteration since a meter clear
    0x18     METER_CLEAR   WO                  [0] write 1 to clear ITER_CYCLES and TRIP_0..7
    0x20+4i  TRIP_i        RO    0             lane i: [3:0] longest round trip in cycles,
                                               [15:8] banks measured
@@ -171,8 +177,9 @@ the synchronous crossing.
 3.2 Accesses that meet
 ----------------------
 
-A read and a write accepted in the same cycle to one register return the old value to
-the read. Write address and write data may arrive in either order, and the write
+A write takes effect at the axi_aclk edge at which both its address and its data are
+held, and its response follows. A read accepted at or before that edge returns the old
+value. The slave accepts one read every two axi_aclk cycles. Write address and write data may arrive in either order, and the write
 takes place when both are held. A second write is not accepted before the response of
 the first has been accepted. A meter clear in the same cycle as a new measurement
 clears it, and the measurement is lost. Writes to RO registers are ignored.
@@ -188,7 +195,8 @@ and are never drained, partly received grids and source frames are dropped, the
 waiting frame and the report buffer are emptied, the lanes stop, GRID_COUNT and the
 meters clear. While it is low and until the core's last reset stage has released,
 grid_in_ready, src_in_ready, rpt_out_valid and res_out_valid are low, and so are
-s_axi_awready and s_axi_wready, because writes reach core logic. AXI reads go on and
+s_axi_awready and s_axi_wready, because writes reach core logic. The AXI write
+readies rise 3 to 5 core cycles after the core's release. AXI reads go on and
 return the core's reset values. After the release each input discards beats until
 its next first marker. An unfinished residual or report frame is abandoned, and the
 next frame starts with its first marker.
@@ -206,7 +214,8 @@ CONFIG.enable clears. A write or read in progress is abandoned without a respons
 While it is low and until its last stage has released, every AXI ready and valid
 output is low. The core is not reset. A grid in process completes with the
 configuration it was started with, and no grid starts while the register domain is in
-reset. The minimum length is 4 axi_aclk cycles.
+reset, except that a grid can still start with the configuration held before within
+one axi_aclk cycle of the reset's assertion. The minimum length is 4 axi_aclk cycles.
 
 4.3 Both resets
 ---------------

@@ -736,10 +736,10 @@ in reset. It is then lost, which changes nothing, because the only core state th
 AXI write sets is the meters, and the reset clears them. The SRAM contents are not
 cleared, since every macro becomes free and a cleared macro is never drained.
 
-The release of the core reaches s_axi_awready and s_axi_wready through one more
-stage of the core's synchronizer, clocked by axi_aclk. It is cleared with the other
-stages and samples the core's last reset stage, so the readies rise one or two core
-cycles after the core's release. A core_clk register cannot drive the readies,
+The release of the core reaches s_axi_awready and s_axi_wready through a two-stage
+synchronizer clocked by axi_aclk and cleared by the core_rst_n pin, which samples the
+core's last reset stage, so the readies rise 3 to 5 core cycles after the core's
+release. A core_clk register cannot drive the readies,
 because when launched at the core edge in the middle of an AXI cycle it would have
 888.89 ps to the next axi_aclk edge, less than the 890 ps output delay of AXI4-Lite.
 

@@ -1,0 +1,67 @@
+# ==============================================================================
+# sft_part.toml
+# Sign-off configuration of the partition
+# ==============================================================================
+
+include = "signoff/sft_part.limits.toml"
+design  = "designs/sft_part.json"
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/sft_part/results/asap7/sft_part/base/1_2_yosys.v"
+odb   = "build/sft_part/results/asap7/sft_part/base/6_final.odb"
+gds   = "build/sft_part/results/asap7/sft_part/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sft_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sft_part.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every port is registered in the port band, and the top takes 70% of the period
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement"

@@ -1,0 +1,59 @@
+# ==============================================================================
+# sft_top.toml
+# Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/sft_top.limits.toml"
+design  = "designs/sft_top.json"
+patience = 4
+
+# axi_aclk is core_clk divided by two, rising edges aligned
+related_clocks = [["core_clk", "axi_aclk"]]
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/sft_top/results/asap7/sft_top/base/1_2_yosys.v"
+odb   = "build/sft_top/results/asap7/sft_top/base/6_final.odb"
+gds   = "build/sft_top/results/asap7/sft_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sft_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sft_top.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement"
