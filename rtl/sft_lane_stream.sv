@@ -1,0 +1,200 @@
+// ============================================================================
+// sft_lane_stream.sv
+// RE sequence of one iteration and its known-symbol angle
+// ============================================================================
+
+module sft_lane_stream
+  import sft_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        slot_start,
+  input  logic        load,
+  input  logic [2:0]  part_index,
+  input  logic [15:0] step,
+  input  logic        active,
+  input  logic        read_cycle,
+  input  logic [63:0] sym_rdata,
+  input  logic        seq_load,
+  input  logic        pss_negative,
+  input  logic        sss_negative,
+  output logic        next_valid,
+  output logic        next_first,
+  output logic [10:0] next_index,
+  output logic [5:0]  next_word,
+  output logic        valid,
+  output logic        first,
+  output logic [3:0]  symbol,
+  output logic [7:0]  subcarrier,
+  output logic [15:0] theta,
+  output logic        known
+);
+
+  // ---------------------------------------------------------------------------
+  // Start of lane i: index 221i, subcarrier 17i, symbol word 17i div 3
+  // ---------------------------------------------------------------------------
+  logic [10:0] start_index;
+  logic [7:0]  start_subcarrier;
+  logic [5:0]  start_word;
+  logic [1:0]  start_part;
+
+  assign start_subcarrier = 8'(17 * part_index);
+  assign start_index      = 11'(LANE_STRIDE * part_index);
+  assign start_word       = 6'((17 * part_index) / 3);
+  assign start_part       = 2'((17 * part_index) % 3);
+
+  // ---------------------------------------------------------------------------
+  // Position, one step a slot
+  // ---------------------------------------------------------------------------
+  // position saturates at ITER_SLOTS, which also marks a stream that is not
+  // loaded. After its last subcarrier the index keeps counting, so the write
+  // address of the last 24 slots still follows from it.
+  logic        stream_clk;
+  logic [10:0] position;
+  logic [10:0] index;
+  logic [5:0]  word;
+  logic [1:0]  part;
+  logic [15:0] ramp;
+  logic [10:0] next_position;
+  logic [7:0]  next_subcarrier;
+  logic [1:0]  next_part;
+  logic [3:0]  next_symbol;
+  logic [15:0] next_ramp;
+  logic [15:0] minus_six_steps;
+
+  always_comb begin
+    next_position   = position;
+    next_index      = index;
+    next_subcarrier = subcarrier;
+    next_word       = word;
+    next_part       = part;
+    next_symbol     = symbol;
+    if (load) begin
+      next_position   = '0;
+      next_index      = start_index;
+      next_subcarrier = start_subcarrier;
+      next_word       = start_word;
+      next_part       = start_part;
+      next_symbol     = '0;
+    end else begin
+      if (position != 11'(ITER_SLOTS)) begin
+        next_position = position + 11'd1;
+      end
+      if (index == 11'(PADDED_RES - 1)) begin
+        next_index      = '0;
+        next_subcarrier = '0;
+        next_word       = '0;
+        next_part       = '0;
+        next_symbol     = '0;
+      end else begin
+        next_index = index + 11'd1;
+        if (symbol == 4'(SYMBOLS - 1)) begin
+          next_symbol     = '0;
+          next_subcarrier = subcarrier + 8'd1;
+          if (part == 2'd2) begin
+            next_part = '0;
+            next_word = word + 6'd1;
+          end else begin
+            next_part = part + 2'd1;
+          end
+        end else begin
+          next_symbol = symbol + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign next_valid      = (next_position < 11'(ITER_SLOTS)) && (next_index < 11'(GRID_RES));
+  assign next_first      = next_valid && (next_symbol == 4'd0);
+  assign minus_six_steps = 16'(0) - (step << 2) - (step << 1);
+  assign next_ramp       = (next_symbol == 4'd0) ? minus_six_steps : ramp + step;
+
+  sft_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (slot_start || reset),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    if (reset) begin
+      position   <= 11'(ITER_SLOTS);
+      index      <= '0;
+      subcarrier <= '0;
+      word       <= '0;
+      part       <= '0;
+      symbol     <= '0;
+      ramp       <= '0;
+      valid      <= 1'b0;
+      first      <= 1'b0;
+    end else begin
+      position   <= next_position;
+      index      <= next_index;
+      subcarrier <= next_subcarrier;
+      word       <= next_word;
+      part       <= next_part;
+      symbol     <= next_symbol;
+      ramp       <= next_ramp;
+      valid      <= next_valid;
+      first      <= next_first;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Known symbols of the subcarrier
+  // ---------------------------------------------------------------------------
+  // The symbol word is read in the slot_start cycle of the subcarrier's first
+  // RE and is taken straight from the SRAM in the next cycle, then held.
+  logic [17:0] sym_field;
+  logic [17:0] field;
+  logic        seq_pss;
+  logic        seq_sss;
+
+  assign field = (first && read_cycle) ? sym_rdata[18*part +: 18] : sym_field;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sym_field <= '0;
+      seq_pss   <= 1'b0;
+      seq_sss   <= 1'b0;
+    end else begin
+      if (first && read_cycle) begin
+        sym_field <= field;
+      end
+      if (seq_load) begin
+        seq_pss <= pss_negative;
+        seq_sss <= sss_negative;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Angle of the known symbol
+  // ---------------------------------------------------------------------------
+  logic [3:0]  pair_index;
+  logic [1:0]  pair;
+  logic        sync_symbol;
+  logic        sync_subcarrier;
+  logic [15:0] theta0;
+
+  assign pair_index      = (symbol < 4'd5) ? 4'd0 : symbol - 4'd4;
+  assign pair            = field[2*pair_index +: 2];
+  assign sync_symbol     = (symbol >= 4'd1) && (symbol <= 4'd4);
+  assign sync_subcarrier = (subcarrier >= 8'd2) && (subcarrier <= 8'd128);
+
+  // QPSK (b0, b1) lies at 1/8, 3/8, 5/8 and 7/8 of a turn for 00, 10, 11, 01.
+  always_comb begin
+    if (!sync_symbol) begin
+      theta0 = {pair[1], pair[1] ^ pair[0], 14'h2000};
+    end else if (symbol <= 4'd2) begin
+      theta0 = {seq_pss, 15'h0000};
+    end else begin
+      theta0 = {seq_sss, 15'h0000};
+    end
+  end
+
+  assign theta = theta0 + ramp;
+  assign known = active && valid && (!sync_symbol || sync_subcarrier);
+
+endmodule
