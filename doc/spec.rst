@@ -32,8 +32,9 @@ from it as shown below.
    3                  3            5,232 cycles          5,400 cycles
    =================  ===========  ====================  ======================
 
-The value is set after the first synthesis, to bring the partition nearest its
-planned size (section 10).
+The value in use is 3. At the first synthesis the partition had 60,477 cells with
+four multipliers and 52,755 with three (section 10), so three brings it nearest its
+planned size.
 
 2 Grid, banks and schedule
 ==========================
