@@ -105,7 +105,8 @@
       "+test=backpressure +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_axi +seed=3",
-      "+test=reset_both +seed=4"
+      "+test=reset_both +seed=4",
+      "+test=reset_both +seed=5"
     ]
   }
 }
