@@ -54,6 +54,7 @@
   "spec": "doc/spec.rst",
   "model": "model/sft_model.py",
   "macros": [
+    "sft_part",
     "fakeram_256x64",
     "fakeram7_128x64"
   ],

@@ -8,6 +8,7 @@ module sft_ctrl
 (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        core_gate,
 
   // Register domain
   input  logic        cfg_enable,
@@ -232,8 +233,10 @@ module sft_ctrl
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks wait for the synchronizer's release as well, because the
+  // distributed reset is still unknown at the first edges after power-on.
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && core_gate) begin
       assert (!ctl_grid_start || slot_mod8 == 3'd0)
         else $error("grid start off a multiple of 8 slots");
       assert (!fill_first || macro_state[fill_macro] == MACRO_FREE || macro_state[fill_macro] == MACRO_FILLING)

@@ -231,8 +231,10 @@ module sft_drain
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks wait for the synchronizer's release as well, because the
+  // distributed reset is still unknown at the first edges after power-on.
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && core_gate) begin
       assert (!merged_valid || fifo_count < 4'(FIFO_DEPTH) || fifo_pop)
         else $error("residual buffer overflow");
     end

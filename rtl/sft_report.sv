@@ -183,8 +183,10 @@ module sft_report
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks wait for the synchronizer's release as well, because the
+  // distributed reset is still unknown at the first edges after power-on.
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && core_gate) begin
       assert (!grid_end || !pending)
         else $error("report copied over an unsent report");
     end

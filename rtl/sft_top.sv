@@ -176,6 +176,7 @@ module sft_top
   sft_ctrl u_ctrl (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .core_gate       (core_gate),
     .cfg_enable      (cfg_enable),
     .cfg_iterations  (cfg_iterations),
     .axi_reset_early (axi_reset_early),
@@ -764,8 +765,10 @@ module sft_top
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks wait for the synchronizer's release as well, because the
+  // distributed reset is still unknown at the first edges after power-on.
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && core_gate) begin
       assert (!((|src_wr_en) && ctl_slot_start))
         else $error("source write in the first cycle of a slot");
       assert (!((|src_wr_en) && (|grid_wr_en)))

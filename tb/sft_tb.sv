@@ -248,15 +248,22 @@ task automatic power_on_reset();
   core_cycles(8);
 endtask
 
-task automatic send_grids(input int grids);
+// With cut_beats set, the last grid is restarted after that many beats of the
+// grid before it, which the design must drop.
+task automatic send_grids(input int grids, input int cut_beats = 0);
   fork
     begin
       for (int grid = 0; grid < grids; grid++)
         send_frame(grid);
     end
     begin
-      for (int grid = 0; grid < grids; grid++)
+      for (int grid = 0; grid < grids; grid++) begin
+        if (cut_beats > 0 && grid == grids - 1) begin
+          send_grid((grid > 0) ? grid - 1 : grid, cut_beats);
+          note($sformatf("grid %0d restarted after %0d beats", grid, cut_beats));
+        end
         send_grid(grid);
+      end
     end
   join
 endtask
@@ -290,12 +297,15 @@ endtask
 
 // The start is seen by polling STATUS, so it lies up to a few reads after the
 // real one. A report that comes later than its iteration count allows shows
-// a grid that ran more iterations than it was started with.
-task automatic expect_grid_length(input longint started, input int iterations, input string what);
-  longint length = rpt_start_cycle[0] - started;
-  if (length > longint'(grid_cycles(iterations) + START_MARGIN))
-    fail($sformatf("%s: report %0d cycles after the start was seen, expected at most %0d for %0d iterations",
-                   what, length, grid_cycles(iterations) + START_MARGIN, iterations));
+// a grid that ran more iterations than it was started with, and one that
+// comes half a period early a grid that ran fewer.
+task automatic expect_grid_length(input longint started, input int iterations, input string what,
+                                  input int report = 0);
+  longint length   = rpt_start_cycle[report % 16] - started;
+  longint shortest = longint'(grid_cycles(iterations) - PERIOD_SLOTS * SLOT_CYCLES / 2);
+  if (length > longint'(grid_cycles(iterations) + START_MARGIN) || length < shortest)
+    fail($sformatf("%s: report %0d cycles after the start was seen, expected %0d to %0d for %0d iterations",
+                   what, length, shortest, grid_cycles(iterations) + START_MARGIN, iterations));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -342,8 +352,9 @@ endtask
 // Single grid, then idle
 // ----------------------------------------------------------------------------
 task automatic test_single();
-  longint last_beat;
-  longint wait_cycles;
+  longint     last_beat;
+  longint     wait_cycles;
+  logic [9:0] changed_id;
 
   watchdog_cycles = 30000;
   load_case("single", 1, 1, 8'hFF);
@@ -356,6 +367,15 @@ task automatic test_single();
   expect_register(REG_STATUS, 32'hF, 32'h4, "with a frame waiting and no grid");
   send_grid(0);
   last_beat = grid_done_cycle[0];
+
+  // The next frame is restarted after the header of lane 5, which carried
+  // another source, while grid 0 is in process. Grid 0 keeps its own source.
+  wait_status(STATUS_GRID, 1'b1, 4000, "grid 0 start");
+  changed_id = case_frame[5 * FRAME_LANE_WORDS][9:0] ^ 10'h1;
+  send_frame(0, 5 * FRAME_LANE_WORDS + 1, 5, changed_id);
+  send_frame(0);
+  note($sformatf("next frame restarted in mid-grid after lane 5 had source %0d", changed_id));
+
   while (cycle < last_beat + 20000)
     @(posedge core_clk);
 
@@ -373,7 +393,7 @@ task automatic test_single();
 
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd1, "after one grid");
   expect_iteration_meter("after one grid");
-  expect_register(REG_STATUS, 32'hF, 32'h0, "when idle");
+  expect_register(REG_STATUS, 32'hF, 32'h4, "when idle with the next frame waiting");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -387,16 +407,19 @@ task automatic test_few();
   power_on_reset();
   configure(2);
 
+  // Inactive lanes 7 and 0 carry IDs of the top group (1,008 to 1,023), and
+  // frame 1 is restarted after lane 4 had another source.
   fork
-    send_frame(0);
+    send_frame(0, FRAME_WORDS, 7, 10'd1021);
     send_grid(0);
   join
   wait_status(STATUS_GRID, 1'b1, 4000, "grid 0 start");
   started = cycle;
-  send_frame(1);
+  send_frame(1, 4 * FRAME_LANE_WORDS + 1, 4, case_frame[FRAME_WORDS + 4 * FRAME_LANE_WORDS][9:0] ^ 10'h155);
+  send_frame(1, FRAME_WORDS, 0, 10'd1008);
   core_cycles(8);
   expect_register(REG_STATUS, 32'h6, 32'h6, "with grid 0 in process and frame 1 loaded");
-  note("frame 1 loaded while grid 0 was in process");
+  note("frame 1 restarted and loaded while grid 0 was in process");
   send_grid(1);
   wait_for_grids(2, 2 * grid_cycles(2) + 6000, "two grids of three sources");
   expect_grid_length(started, 2, "grid 0");
@@ -406,14 +429,38 @@ endtask
 // ----------------------------------------------------------------------------
 // Round-trip probe
 // ----------------------------------------------------------------------------
-task automatic test_probe();
+// Every lane must have measured all eight banks, and every lane the same trip.
+task automatic expect_trips(input string when, output int longest);
   logic [31:0] value;
-  int          index;
   int          trip;
   int          first_trip = -1;
-  int          longest    = 0;
 
-  watchdog_cycles = grid_cycles(1) + 10000;
+  longest = 0;
+  for (int lane = 0; lane < BANKS; lane++) begin
+    read_register(REG_TRIP_0 + 8'(4 * lane), value);
+    trip = int'(value[3:0]);
+    note($sformatf("lane %0d %s: round trip %0d cycles, banks 0x%02h", lane, when, trip, value[15:8]));
+    if (value[15:8] != 8'hFF)
+      fail($sformatf("TRIP_%0d %s: banks measured 0x%02h, expected 0xFF", lane, when, value[15:8]));
+    if (trip < 1 || trip > ROUND_TRIP_CYCLES)
+      fail($sformatf("TRIP_%0d %s: round trip %0d cycles, expected 1 to %0d", lane, when, trip, ROUND_TRIP_CYCLES));
+    if (first_trip >= 0 && trip != first_trip)
+      fail($sformatf("TRIP_%0d %s: round trip %0d cycles, lane 0 measured %0d", lane, when, trip, first_trip));
+    if (first_trip < 0)
+      first_trip = trip;
+    if (trip > longest)
+      longest = trip;
+  end
+endtask
+
+// The probe grid has no active lane, so its residual equals the grid for any
+// iteration count. It runs once with one iteration and once with three.
+task automatic test_probe();
+  int     index;
+  int     longest;
+  longint started;
+
+  watchdog_cycles = grid_cycles(1) + grid_cycles(3) + 12000;
   load_case("probe", 1, 1, 8'h00);
   for (int beat = 0; beat < GRID_RES; beat++) begin
     index = SYMBOLS * (beat % SUBCARRIERS) + beat / SUBCARRIERS;
@@ -429,40 +476,40 @@ task automatic test_probe();
   send_grids(1);
   wait_for_grids(1, grid_cycles(1) + 6000, "probe grid");
 
-  for (int lane = 0; lane < BANKS; lane++) begin
-    read_register(REG_TRIP_0 + 8'(4 * lane), value);
-    trip = int'(value[3:0]);
-    note($sformatf("lane %0d: round trip %0d cycles, banks 0x%02h", lane, trip, value[15:8]));
-    if (value[15:8] != 8'hFF)
-      fail($sformatf("TRIP_%0d: banks measured 0x%02h, expected 0xFF", lane, value[15:8]));
-    if (trip < 1 || trip > ROUND_TRIP_CYCLES)
-      fail($sformatf("TRIP_%0d: round trip %0d cycles, expected 1 to %0d", lane, trip, ROUND_TRIP_CYCLES));
-    if (first_trip >= 0 && trip != first_trip)
-      fail($sformatf("TRIP_%0d: round trip %0d cycles, lane 0 measured %0d", lane, trip, first_trip));
-    if (first_trip < 0)
-      first_trip = trip;
-    if (trip > longest)
-      longest = trip;
-  end
+  expect_trips("after the probe grid", longest);
   $display("FIGURE round_trip_cycles %0d", longest);
   expect_iteration_meter("after the probe grid");
 
   axi_write(REG_METER_CLEAR, 32'h1);
   expect_meters_clear("after METER_CLEAR");
   note("METER_CLEAR clears ITER_CYCLES and every TRIP register");
+
+  // Three iterations
+  configure(3);
+  rpt_iterations = 3;
+  send_grids(1);
+  wait_status(STATUS_GRID, 1'b1, 4000, "start of the probe grid with three iterations");
+  started = cycle;
+  wait_for_grids(2, grid_cycles(3) + 6000, "probe grid with three iterations");
+  expect_grid_length(started, 3, "probe grid with three iterations", 1);
+  expect_trips("after the second probe grid", longest);
+  expect_iteration_meter("after the probe grid with three iterations");
+  expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd2, "after two probe grids");
+  note("probe grid with three iterations: residual unchanged, report header gives 3");
 endtask
 
 // ----------------------------------------------------------------------------
 // Other cases against the model
 // ----------------------------------------------------------------------------
-task automatic test_case(input string name, input int grids, input int iterations, input int gaps);
+task automatic test_case(input string name, input int grids, input int iterations, input int gaps,
+                         input int cut_beats = 0);
   watchdog_cycles = grids * grid_cycles(iterations) + 12000;
   load_case(name, grids, iterations, -1);
   power_on_reset();
   configure(iterations);
   grid_gap_chance  = gaps;
   frame_gap_chance = gaps;
-  send_grids(grids);
+  send_grids(grids, cut_beats);
   wait_for_grids(grids, grids * grid_cycles(iterations) + 8000, $sformatf("case %s", name));
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'(grids), $sformatf("after case %s", name));
 endtask
@@ -955,7 +1002,7 @@ initial begin
     "few":          test_few();
     "probe":        test_probe();
     "offsets":      test_case("offsets", 2, 4, 0);
-    "drift":        test_case("drift", 2, 2, 3);
+    "drift":        test_case("drift", 2, 2, 3, 700);
     "registers":    test_registers();
     "backpressure": test_backpressure();
     "reset_core":   test_reset_core();

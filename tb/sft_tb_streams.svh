@@ -65,7 +65,9 @@ endtask
 // Input drivers
 // ----------------------------------------------------------------------------
 // Gap and busy chances are in sixteenths of the cycles. A grid or frame counts
-// as sent only when all its beats went in after the last core reset.
+// as sent only when all its beats went in after the last core reset. A grid or
+// frame cut short stands for a source that restarts it with its next first
+// marker.
 int     grid_gap_chance    = 0;
 int     frame_gap_chance   = 0;
 bit     traffic_stop       = 1'b0;
@@ -78,13 +80,13 @@ longint frame_words_total  = 0;
 int     grid_drivers       = 0;
 int     frame_drivers      = 0;
 
-task automatic send_grid(input int index);
+task automatic send_grid(input int index, input int beats = GRID_RES);
   int beat    = 0;
   int epoch   = -1;
   bit offered = 1'b0;
 
   grid_drivers++;
-  while (beat < GRID_RES) begin
+  while (beat < beats) begin
     settle();
     if (!offered) begin
       if (traffic_stop)
@@ -109,7 +111,7 @@ task automatic send_grid(input int index);
       offered = 1'b0;
     end
   end
-  if (beat == GRID_RES)
+  if (beat == beats)
     settle();
   grid_in_valid <= 1'b0;
   grid_in_first <= 1'b0;
@@ -120,21 +122,31 @@ task automatic send_grid(input int index);
   grid_drivers--;
 endtask
 
-task automatic send_frame(input int index);
-  int word    = 0;
-  int epoch   = -1;
-  bit offered = 1'b0;
+// The header of lane id_lane can carry another source ID. In a complete frame
+// that is allowed for an inactive lane only, whose results do not depend on it.
+task automatic send_frame(input int index, input int words = FRAME_WORDS, input int id_lane = -1,
+                          input logic [9:0] id_value = 10'h0);
+  int          word    = 0;
+  int          epoch   = -1;
+  bit          offered = 1'b0;
+  int          header  = FRAME_LANE_WORDS * id_lane;
+  logic [63:0] data;
 
+  if (id_lane >= 0 && words == FRAME_WORDS && case_frame[index * FRAME_WORDS + header][16])
+    fail($sformatf("bench would change the source ID of active lane %0d in a complete frame", id_lane));
   frame_drivers++;
-  while (word < FRAME_WORDS) begin
+  while (word < words) begin
     settle();
     if (!offered) begin
       if (traffic_stop)
         break;
       if (random_below(16) >= frame_gap_chance) begin
         offered = 1'b1;
+        data = case_frame[index * FRAME_WORDS + word];
+        if (word == header)
+          data[9:0] = id_value;
         src_in_valid <= 1'b1;
-        src_in_data  <= case_frame[index * FRAME_WORDS + word];
+        src_in_data  <= data;
         src_in_first <= (word == 0);
       end else begin
         src_in_valid <= 1'b0;
@@ -151,7 +163,7 @@ task automatic send_frame(input int index);
       offered = 1'b0;
     end
   end
-  if (word == FRAME_WORDS)
+  if (word == words)
     settle();
   src_in_valid <= 1'b0;
   src_in_first <= 1'b0;
@@ -284,11 +296,13 @@ longint      rpt_start_cycle [16];
 longint      rpt_end_cycle   [16];
 longint      rpt_words_total   = 0;
 longint      rpt_frames_total  = 0;
+int          rpt_iterations    = 0;
 bit          rpt_stalled       = 1'b0;
 logic [33:0] rpt_stalled_word  = 34'h0;
 
 // The header's grid number counts from the last core reset, so it is taken
-// from the bench's own count and not from the case.
+// from the bench's own count and not from the case. A test that runs a case
+// grid with another iteration count sets rpt_iterations.
 function automatic void take_report_word();
   logic [31:0] expected;
 
@@ -305,8 +319,11 @@ function automatic void take_report_word();
   end
 
   expected = case_report[report_offset[rpt_grid] + rpt_word];
-  if (rpt_word == 0)
+  if (rpt_word == 0) begin
     expected[31:16] = 16'(rpt_frames);
+    if (rpt_iterations != 0)
+      expected[10:8] = 3'(rpt_iterations);
+  end
   if (rpt_out_data != expected)
     fail($sformatf("report of grid %0d (case %s grid %0d), word %0d: 0x%08h, expected 0x%08h",
                    rpt_frames, case_name, rpt_grid, rpt_word, rpt_out_data, expected));
