@@ -64,4 +64,4 @@ load_ff = 10.0
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched after placement"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"

@@ -32,6 +32,14 @@ sdc  = ["constraints/sft_top.shift.sdc"]
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+# The top reads the partition as this abstract and its timing views. They are
+# written from the partition's placed database until its own views exist.
+[[macro]]
+name = "sft_part"
+lef  = "build/sft_top/part/sft_part.lef"
+gds  = "build/sft_part/results/asap7/sft_part/base/6_final.gds"
+lib  = { slow = "build/sft_top/part/sft_part_slow.lib", typical = "build/sft_top/part/sft_part_typical.lib", fast = "build/sft_top/part/sft_part_fast.lib" }
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]

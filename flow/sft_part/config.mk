@@ -1,0 +1,82 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the sft_part partition
+# ============================================================================
+
+SFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SFT_ROOT
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = sft_part
+export DESIGN_NICKNAME     = sft_part
+export PLATFORM            = asap7
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
+
+# The RTL list is the one that sign-off reads.
+export VERILOG_FILES       = $(addprefix $(SFT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SFT_ROOT)/designs/sft_part.json))
+export SDC_FILE            = $(SFT_ROOT)/constraints/sft_part.flow.sdc
+export SFT_FUNC_SDC        = $(SFT_ROOT)/constraints/sft_part.func.sdc
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The SRAM views are typical only and are read at both corners.
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# LVT first gives the flops and clock buffers. RVT stays loaded because the
+# port driver in the constraints is BUFx4_ASAP7_75t_R.
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p;s/^set period ([0-9.]+).*/\1/p' $(SFT_FUNC_SDC) | head -1)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline for a routed utilization of 54%, from the synthesis of the
+# partition with CMULS_PER_LANE = 3:
+#   scan netlist       7,010 um2  (6,613 synthesized, 5,920 flops made SDFH)
+#   growth to routing   +16%      (middle of the 8 to 24% range)  8,132 um2
+#   taps, SRAMs        2,549 um2
+#   core at 54%       19,780 um2, taken as 99.36 x 200.34 um (19,906 um2)
+# The die adds 1.08 um a side. Its width is 235 x 0.432 um, on the M5 and
+# site grids, and its height 66 x 3.072 um, whole M6 bands (aspect 2.0).
+export DIE_AREA            = 0 0 101.520 202.752
+export CORE_AREA           = 1.080 1.080 100.440 201.420
+# The port register band is 37 rows (9.99 um) deep.
+export SFT_BAND_ROWS       = 37
+export FOOTPRINT_TCL       = $(SFT_ROOT)/flow/sft_part/footprint.tcl
+export POST_FLOORPLAN_TCL  = $(SFT_ROOT)/flow/sft_part/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SFT_ROOT)/flow/sft_part/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(SFT_ROOT)/flow/sft_part/pdn.tcl
+export POST_PDN_TCL        = $(SFT_ROOT)/flow/sft_part/supplies.tcl
+export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(SFT_ROOT)/flow/sft_part/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SFT_ROOT)/flow/sft_part/place.tcl
