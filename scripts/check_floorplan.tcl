@@ -173,7 +173,7 @@ if {$region eq "NULL"} {
       if {[$cell_box yMax] > $band_top} { incr outside }
     }
   }
-  result [expr {$members > 0 && $outside == 0}] port_band "$members port registers, $outside above [um $band_top] um"
+  result [expr {$members > 0 && $outside == 0}] port_band "$members port registers and port buffers, $outside above [um $band_top] um"
 }
 
 # ----------------------------------------------------------------------------

@@ -84,7 +84,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
-# Port buffers
+# Stitching
 # ----------------------------------------------------------------------------
 # A scan port keeps the buffer that the flow gave it, or gets one here at its
 # pin. The tie cells that held scan_out low are removed.
@@ -115,6 +115,7 @@ proc remove_ties {net} {
   }
 }
 
+set hop_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in   [$block findBTerm "scan_in\[$chain\]"]
   set in_buffer [port_buffer [$scan_in getNet] $buffer "scan_in_${chain}_buffer" [pin_location $scan_in]]
@@ -125,9 +126,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$in_buffer findITerm Y] connect $shift_net
   }
 
+  # A hop of more than 20 um leaves its flop through a buffer beside it, so
+  # the long wire loads no functional QN net.
+  set previous ""
   foreach inst [lindex $chains $chain] {
+    if {$previous ne ""} {
+      set from [$previous getLocation]
+      set to   [$inst getLocation]
+      if {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) > 20000} {
+        set hop [odb::dbInst_create $block $buffer "scan_hop_${chain}_[incr hop_count]"]
+        $hop setLocation {*}$from
+        $hop setPlacementStatus PLACED
+        [$hop findITerm A] connect $shift_net
+        set shift_net [odb::dbNet_create $block "[$hop getName]_out"]
+        [$hop findITerm Y] connect $shift_net
+      }
+    }
     [$inst findITerm SI] connect $shift_net
     set shift_net [[$inst findITerm QN] getNet]
+    set previous $inst
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -145,4 +162,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 set lengths {}
 foreach order $chains { lappend lengths [llength $order] }
-utl::info FLW 941 "[tcl::mathop::+ {*}$lengths] scan flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+utl::info FLW 941 "[tcl::mathop::+ {*}$lengths] scan flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $hop_count hop buffers"
