@@ -15,9 +15,12 @@ that the specification now holds.
 Sections are cited as "spec" for the Kersantite-SFT specification and "interface"
 for the Kersantite-SFT interface specification. Bench runs are named by their
 plusargs (``test=workload``), and model tests by their names in
-``model/test_model.py``. A
-result of "to run" marks a test that is not written or not run yet, and "later
-stage" a run that needs a placed or routed layout.
+``model/test_model.py``. Results
+name their runs: M1 is the model test run, F1 the sign-off command's lock, design,
+bench and mutant checks with all twelve bench runs passing, F2 the four-state reset
+run and F3 the SRAM wrapper test, all on the RTL at the landing that adds this
+table's results; P5 is the partition placement of the run table. "Later stage" marks
+a run that needs a routed layout.
 
 The architecture review also worked the crossbar rotation and the read-modify-write
 order through four iterations and found no bank conflict, no RE visited out of lane
@@ -48,7 +51,7 @@ The findings of the architecture review are listed below.
        (spec 2.2, 3.4, 4).
      - Model test test_residual_falls_with_eight_sources. ``test=workload``, every
        residual RE against the model.
-     - to run
+     - pass (runs M1, F1)
    * - R2
      - The frequency sum of one subcarrier held every uncancelled source, so in
        iteration 1 all lanes measured one blended offset. Two sources at +0.2 and
@@ -59,7 +62,7 @@ The findings of the architecture review are listed below.
        S_2 conj(S_1) + S_4 conj(S_3) (spec 3.5).
      - Model tests test_two_opposite_offsets and test_eight_distinct_offsets.
        ``test=offsets``, each lane's phi against the model.
-     - to run
+     - opposite offsets pass; eight offsets a listed miss, 3 of 8 lanes 306 to 516 units off (M1); bench pass (F1)
    * - R3
      - The ramp started at symbol 0, so an estimate made at one step and regenerated
        at the next was rotated by six steps. A source at 200 Hz left -5.7 dB in the
@@ -68,7 +71,7 @@ The findings of the architecture review are listed below.
      - The ramp is referenced to the middle symbol, phi (l - 6), in add-back,
        correlation and regeneration (spec 3.3).
      - Model test test_slow_source_cancelled_in_two_iterations. ``test=offsets``.
-     - to run
+     - pass (M1, F1)
    * - R4
      - The second estimate word was never cleared, so the second iteration of a grid
        added back the previous grid's estimate, or X after reset.
@@ -76,8 +79,8 @@ The findings of the architecture review are listed below.
      - One estimate word per subcarrier, rewritten at the end of every subcarrier.
        The add-back is zero in the first iteration of every grid (spec 3.4).
      - ``test=workload``, back-to-back grids with different channels. Four-state
-       reset simulation (Icarus), not written yet, first grid after reset.
-     - to run
+       reset simulation (Icarus), first grid after reset.
+     - pass (F1, four-state run F2)
    * - R5
      - The estimate of subcarrier 131 was written after the two estimate roles had
        swapped at the iteration boundary.
@@ -86,7 +89,7 @@ The findings of the architecture review are listed below.
        pass, and iterations are separated by a gap of 40 slots (spec 2.4).
      - ``test=workload`` with four iterations, every residual RE against the model,
        subcarriers 127 to 131 included.
-     - to run
+     - pass (F1)
    * - R6
      - A source load for the next grid overwrote the only symbol set during a grid.
        Holding the load off delayed the next grid by 304 cycles or more.
@@ -95,7 +98,7 @@ The findings of the architecture review are listed below.
        set is bound to the next grid that starts (spec 4, 5; interface 2.2).
      - ``test=few``: a frame loaded while the previous grid is in process, residual
        and report against the model.
-     - to run
+     - pass (F1)
    * - R7
      - A residual was drained only at the next swap, so the residual of a single grid
        never left, and after reset a macro that was never written was drained.
@@ -104,7 +107,7 @@ The findings of the architecture review are listed below.
        once, and a macro cleared by reset is never drained (spec 6).
      - ``test=single``: one grid after reset, then 20,000 idle cycles. Exactly 1,716
        residual REs, none before the grid ends.
-     - to run
+     - pass (F1)
    * - R8
      - Registered ready and valid outputs with a synchronous reset completed a
        handshake in the cycle after reset was asserted, and registers behind clock
@@ -116,7 +119,7 @@ The findings of the architecture review are listed below.
      - ``test=reset_core`` and ``test=reset_axi`` in mid-traffic. ``test=reset_both``
        at the minimum length, at each half-cycle offset from a transfer between the
        clocks. Four-state reset simulation, no control output unknown.
-     - to run
+     - pass (F1, F2)
    * - R9
      - The streams had no frame markers, so a core reset in mid-grid shifted every
        later grid by the REs already taken.
@@ -126,7 +129,7 @@ The findings of the architecture review are listed below.
        next first marker (interface 2, 4.1).
      - ``test=reset_core``: reset after 700 REs with the FFT model still streaming,
        the next whole grid against the model.
-     - to run
+     - pass (F1)
    * - R10
      - The core read the iteration count and active flags live from the registers,
        so an AXI reset or a write in mid-grid changed a grid half way. Under
@@ -137,7 +140,7 @@ The findings of the architecture review are listed below.
        the previous report is sent (spec 2.4; interface 2.3, 3.1).
      - ``test=reset_axi`` in mid-grid. ``test=backpressure``: CONFIG written in
        mid-grid, report and residual held across a grid boundary.
-     - to run
+     - pass (F1)
    * - R11
      - A grid lasted 3 mod 8 slots, so the next grid began on the wrong bank, or the
        macro swap had a one-cycle window.
@@ -147,7 +150,7 @@ The findings of the architecture review are listed below.
        of 8 (spec 2.4, 11.1).
      - ``test=workload``, back-to-back grids, every residual RE against the model.
        The bench cannot see the banks, so a wrong macro shows only in the residual.
-     - to run
+     - pass (F1)
    * - R12
      - The kit's fakeram_256x64 model ORs a write into the old word, and
        fakeram7_128x64 ships only a stub, so every read-modify-write would be wrong
@@ -157,7 +160,7 @@ The findings of the architecture review are listed below.
        models, which overwrite the addressed word (spec 5).
      - Wrapper overwrite test (tests/sram/run.sh), which must also fail on the kit's
        models. ``test=workload``, in which every RE is rewritten in each iteration.
-     - to run
+     - pass, and fails on the kit models (F3)
    * - R13
      - About 1,300 wires cross the die centre against about 1,090 horizontal tracks
        in the spine. One M6 track in three, interleaved singly, could not be used,
@@ -176,7 +179,7 @@ The findings of the architecture review are listed below.
        scan, clock tree, repair and the hold buffers of the SRAMs.
      - medium
      - The outline allows for 8 to 24% growth from the scan netlist to routing. It is
-       planned at 85 x 170 um and fixed at RTL freeze (spec 8, 11.5).
+       101.52 x 202.752 um and fixed at RTL freeze (spec 8, 11.5).
      - Routed partition: utilisation_pct of the sign-off run and the project's
        floorplan check against 54%.
      - later stage
@@ -188,7 +191,7 @@ The findings of the architecture review are listed below.
        M5, with a register band about 10 um deep behind it (spec 8).
      - Project floorplan check on the placed partition: every pin on the port edge,
        and the distance from each port register to its pin.
-     - later stage
+     - pass at placement (P5); routed check later
    * - R16
      - Bump sites shared by both rails at 50 um left each rail at 70 um spacing, and
        the drop of the top was estimated at 2.0 to 2.6% against its 1.8% share.
@@ -235,7 +238,7 @@ reason.
      - The angle is added to phi, and phi starts at zero for each grid (spec 3.3,
        3.5).
      - Model test test_phi_accumulates_over_four_iterations. ``test=offsets``.
-     - to run
+     - pass (M1, F1)
    * - S2
      - Source sets were not tied to their grid, so a grid could start with half of
        its lanes on the symbols of the previous grid.
@@ -244,7 +247,7 @@ reason.
        order, and a grid starts only with a complete frame (interface 2.2, spec 2.4).
      - ``test=few``: a frame loaded in mid-grid. ``test=drift``: random gaps in the
        decoder's frames.
-     - to run
+     - pass (F1)
    * - S3
      - Weighting the frequency sums by conj(H) nulls them at a step of a thirteenth
        of a turn (27.7 degrees a symbol, about 1.08 kHz), where C sums 13 evenly
@@ -253,7 +256,7 @@ reason.
      - The first sync pair is weighted by conj(Z_3 + Z_4) and the second by
        conj(Z_1 + Z_2), which has no null below half a turn (spec 3.5).
      - Model test test_thirteenth_turn_step. ``test=drift``.
-     - to run
+     - pass (M1, F1)
    * - S4
      - The gap of 8 slots left 18 cycles for the whole frequency update of dependent
        products, division, CORDIC and the new ramp.
@@ -263,7 +266,7 @@ reason.
        both bounds (spec 2.4, 11.1, 11.2).
      - ``test=workload``: iteration count, ITER_CYCLES, and every residual against
        the model.
-     - to run
+     - pass (F1): 5,232 cycles
    * - S5
      - AXI accepted writes while the core was in reset, and the command was lost.
      - medium, because only the meter clear reaches the core, but a port took a
@@ -271,7 +274,7 @@ reason.
      - s_axi_awready and s_axi_wready stay low until the core's last reset stage has
        released (interface 4.1, spec 11.10).
      - ``test=reset_core``, with a CONFIG write held through the reset.
-     - to run
+     - pass (F1)
    * - S6
      - After a core reset the searcher could not find the start of the next output
        frame, since the outputs carried last markers only.
@@ -279,4 +282,4 @@ reason.
      - res_out_first and rpt_out_first mark the start of each frame, and a receiver
        drops an unfinished frame at a first marker (interface 2.1, 2.3).
      - ``test=reset_core``, with the reset while a residual grid is leaving.
-     - to run
+     - pass (F1)

@@ -5,7 +5,7 @@ Kersantite-SFT integration notes
 1 Block
 =======
 
-Kersantite-SFT (``sft_top``) is one hard block in ASAP7, a square of about 382 um
+Kersantite-SFT (``sft_top``) is one hard block in ASAP7, a square of about 448 um
 that contains eight hardened partitions (``sft_part``). The modem carries one
 instance. Its ports and their behaviour are given in the interface specification,
 and its floorplan and budgets in the specification, sections 8 to 11.

@@ -397,7 +397,7 @@ of one clock and one level.
 8 Floorplan
 ===========
 
-The die is a square of 382 um. A horizontal spine of 30 um runs west to east through
+The die is a square of about 448 um (section 11.6). A horizontal spine of 30 um runs west to east through
 its middle. Partitions u_part0 to u_part3 stand above it with their port edge south,
 and u_part4 to u_part7 below it, mirrored (MX), with their port edge north. Plain
 channels are 10 um between neighbours and 6 um at the die edge. The crossbar lies at
@@ -406,8 +406,8 @@ its east end, and AXI4-Lite with iteration control at the centre, reached from t
 south edge through the channel between u_part5 and u_part6. The scan ports are on the
 north edge.
 
-The partition outline is planned at 85 x 170 um (aspect 2.0) and is fixed at RTL
-freeze. Its port edge is a short side. It carries every partition pin, on M3 and M5,
+The partition outline is 101.52 x 202.752 um (aspect 2.0), sized in section 11.5, and
+is fixed at RTL freeze. Its port edge is a short side. It carries every partition pin, on M3 and M5,
 with a register band about 10 um deep behind it. The grid macros stand on one long
 side next to the band, and the channel and symbol stores on the other, flush with the
 core edge and with their pins facing inward.
@@ -455,9 +455,21 @@ Macro power is taken as 3.0 mW for each 256x64 and 1.8 mW for each 128x64, which
 =======
 
 The partition is planned at about 26,000 cells and the top at about 15,000, about
-223,000 cells in all. The cell counts of the first synthesis are recorded in the run
-table, and CMULS_PER_LANE is then set to bring the partition nearest its planned
-size. The 16 scan chains of a partition hold at most 9,600 flops, and the 8 chains of
+223,000 cells in all. The first synthesis gave the counts below (run table, runs P1
+and T1), so CMULS_PER_LANE is 3 and both levels stand above their planned size.
+
+.. table::
+
+   ========  ===========  ======================  ==========================
+   Level     Planned      First synthesis         Note
+   ========  ===========  ======================  ==========================
+   sft_part  26,000       60,477 (4 multipliers)  52,755 with 3 multipliers
+   sft_top   15,000       17,053                  partitions as macros
+   all       223,000      439,093                 eight partitions and top
+   ========  ===========  ======================  ==========================
+
+Each 18 x 16 real product maps to about 1,100 cells, and a lane holds nine. The
+outline that follows is 101.52 x 202.752 um (section 11), and the die about 448 um. The 16 scan chains of a partition hold at most 9,600 flops, and the 8 chains of
 the top at most 4,800.
 
 11 Derived sizes and margins
@@ -591,10 +603,14 @@ area of the partition's scan netlist, the core area and the outline at aspect 2.
 
     W = sqrt(A_core / 2),  H = 2 W
 
-A_scan is to be filled from the first synthesis. Until a routed trial gives g, the
-upper value 1.24 is used, so that the routed utilization does not exceed 54%. The
-planned 85 x 170 um (14,450 um2) holds a routed cell area of
-0.54 x 14,450 - 2,467.9 = 5,335 um2, which is an A_scan of 4,302 um2 at g = 1.24.
+The plan's 85 x 170 um (14,450 um2) holds a routed cell area of
+0.54 x 14,450 - 2,467.9 = 5,335 um2, which is an A_scan of 4,302 um2 at g = 1.24. The
+scan netlist of the first synthesis with three multipliers has A_scan = 7,010 um2
+(run P5), so that outline cannot hold it. Until a routed trial gives g, the middle
+value 1.16 is used: with taps (about 80 um2) the core needs 19,780 um2, and the core
+is 99.36 x 200.34 um (19,906 um2). A margin of 1.08 um on each side gives the outline
+101.520 x 202.752 um. Its width is 235 sites of 0.432 um and its height 66 bands of
+M6, so a mirrored copy keeps the top's bands in place.
 A core margin, if the floorplan keeps one, is added to each side.
 
 11.6 Die
@@ -606,8 +622,9 @@ Four partitions stand in each of the two rows, so the die measures
 
     H_die = 2 H + 30 um + 2 x 6 um = 2 H + 42 um
 
-and is square exactly when H = 2 W. The planned outline gives
-4 x 85 + 42 = 2 x 170 + 42 = 382 um. A rounding of the outline to the routing grids
+and is square exactly when H = 2 W. The plan's outline gave
+4 x 85 + 42 = 2 x 170 + 42 = 382 um. The outline in use gives 448.08 um and 447.50 um,
+and the die is the larger, rounded up to 448.20 um. A rounding of the outline to the routing grids
 is taken up in the width of the spine, so the die stays square.
 
 11.7 M6 bands and the die centre
@@ -615,8 +632,8 @@ is taken up in the width of the spine, so the die stays square.
 
 M6 runs horizontally at a pitch of 0.064 um in the ASAP7 technology LEF. A band of
 48 tracks is 3.072 um wide, of which the 16 tracks of the top take 1.024 um and the
-32 of the partition 2.048 um. The partition height of 170 um holds 55 whole bands, so
-the top owns 880 M6 tracks over each partition row.
+32 of the partition 2.048 um. The partition height of 202.752 um holds 66 whole bands,
+so the top owns 1,056 M6 tracks over each partition row.
 
 About 1,300 wires cross the north-south centre line of the die. They are the 1,168
 crossbar bits of the four partitions on one side (82 and 64 bits for the lane, 82 and
@@ -630,14 +647,14 @@ horizontal tracks of the top across that line are listed below.
    ==========================  =====  ======
    spine, 30 um                M4     625
    spine, 30 um                M6     468
-   bands over the upper row    M6     880
-   bands over the lower row    M6     880
-   total                              2,853
+   bands over the upper row    M6     1,056
+   bands over the lower row    M6     1,056
+   total                              3,205
    ==========================  =====  ======
 
 M2 in the spine is left to the cells of the crossbar and the streams. The spine alone
 has fewer tracks than there are wires, so the buses of the outer column on each side
-(584 wires) run over the inner partitions in the top's bands, 292 on the 880 tracks
+(584 wires) run over the inner partitions in the top's bands, 292 on the 1,056 tracks
 of each row, and come down to the spine on M7. The spine then carries about
 710 wires on its 1,093 tracks beside the crossbar's own routing. If the 71 status
 bits of each partition are carried in parallel to the east end, 284 more wires cross
