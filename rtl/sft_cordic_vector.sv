@@ -64,11 +64,17 @@ module sft_cordic_vector
 
   assign x_shifted = vx >>> step;
   assign y_shifted = vy >>> step;
-  always_comb begin
-    atan_step = '0;
+
+  // The angle of each step is looked up a cycle ahead.
+  logic [3:0] next_step;
+
+  assign next_step = start ? 4'd0 : step + 4'd1;
+
+  always_ff @(posedge vector_clk) begin
+    atan_step <= '0;
     for (int i = 0; i < 14; i++) begin
-      if (step == 4'(i)) begin
-        atan_step = 16'(cordic_atan(i));
+      if (next_step == 4'(i)) begin
+        atan_step <= 16'(cordic_atan(i));
       end
     end
   end

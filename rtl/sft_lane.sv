@@ -66,6 +66,7 @@ module sft_lane
   // Schedule
   // ---------------------------------------------------------------------------
   logic [SLOT_CYCLES-1:0]  phase;
+  logic [SLOT_CYCLES-1:0]  job_phase;
   logic                    iteration_start;
   logic                    iteration_first;
   logic                    gp_load;
@@ -110,6 +111,7 @@ module sft_lane
     .read_symbol     (read_symbol),
     .v_pending       (v_pending),
     .phase           (phase),
+    .job_phase       (job_phase),
     .iteration_start (iteration_start),
     .iteration_first (iteration_first),
     .gp_load         (gp_load),
@@ -384,7 +386,6 @@ module sft_lane
   // Add-back and e
   // ---------------------------------------------------------------------------
   // p is 0 in the first iteration of a grid, when A is not yet defined.
-  logic        p_clk;
   logic signed [17:0] p_re [2];
   logic signed [17:0] p_im [2];
   logic [71:0] e_word;
@@ -394,21 +395,32 @@ module sft_lane
   logic        tail_valid;
   logic [71:0] tail_e;
 
-  sft_clock_gate u_p_gate (
-    .clk         (clk),
-    .enable      (phase[(ADD_BACK_CYCLE + CMUL_LATENCY) % SLOT_CYCLES]),
-    .test_enable (scan_en),
-    .gated_clk   (p_clk)
-  );
+  if (P_REGISTERED) begin : g_p_register
+    logic p_clk;
 
-  always_ff @(posedge p_clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (iteration_first) begin
-        p_re[a] <= '0;
-        p_im[a] <= '0;
-      end else begin
-        p_re[a] <= unit_re[a][31:14];
-        p_im[a] <= unit_im[a][31:14];
+    sft_clock_gate u_p_gate (
+      .clk         (clk),
+      .enable      (phase[(ADD_BACK_CYCLE + CMUL_LATENCY) % SLOT_CYCLES]),
+      .test_enable (scan_en),
+      .gated_clk   (p_clk)
+    );
+
+    always_ff @(posedge p_clk) begin
+      for (int a = 0; a < 2; a++) begin
+        if (iteration_first) begin
+          p_re[a] <= '0;
+          p_im[a] <= '0;
+        end else begin
+          p_re[a] <= unit_re[a][31:14];
+          p_im[a] <= unit_im[a][31:14];
+        end
+      end
+    end
+  end else begin : g_p_direct
+    always_comb begin
+      for (int a = 0; a < 2; a++) begin
+        p_re[a] = iteration_first ? 18'sd0 : unit_re[a][31:14];
+        p_im[a] = iteration_first ? 18'sd0 : unit_im[a][31:14];
       end
     end
   end
@@ -634,7 +646,8 @@ module sft_lane
   // Unit operands
   // ---------------------------------------------------------------------------
   // Each unit runs the job that the schedule gives it in the current slot
-  // phase; the positions of the spare jobs are already phase-gated.
+  // phase. Every select is a register, and the spare positions are already
+  // phase-gated.
   for (genvar u = 0; u < CMULS_PER_LANE; u++) begin : g_operand
     always_comb begin
       unit_a_re[u] = '0;
@@ -642,20 +655,20 @@ module sft_lane
       unit_b_re[u] = '0;
       unit_b_im[u] = '0;
       unit_conj[u] = 1'b0;
-      if ((u < 2) && phase[ADD_BACK_PHASE]) begin
+      if ((u < 2) && job_phase[ADD_BACK_PHASE]) begin
         unit_a_re[u] = 18'(signed'(estimate[32*(u%2) +: 16]));
         unit_a_im[u] = 18'(signed'(estimate[32*(u%2) + 16 +: 16]));
         unit_b_re[u] = g_prev[15:0];
         unit_b_im[u] = g_prev[31:16];
       end
-      if ((u < 2) && phase[REGEN_PHASE]) begin
+      if ((u < 2) && job_phase[REGEN_PHASE]) begin
         unit_a_re[u] = 18'(signed'(h_current[32*(u%2) +: 16]));
         unit_a_im[u] = 18'(signed'(h_current[32*(u%2) + 16 +: 16]));
         unit_b_re[u] = regen_g[15:0];
         unit_b_im[u] = regen_g[31:16];
       end
       for (int a = 0; a < 2; a++) begin
-        if ((corr_unit(a) == u) && phase[CORR_PHASE]) begin
+        if ((corr_unit(a) == u) && job_phase[CORR_PHASE]) begin
           unit_a_re[u] = head_e[36*a +: 18];
           unit_a_im[u] = head_e[36*a + 18 +: 18];
           unit_b_re[u] = head_g[15:0];
@@ -678,32 +691,18 @@ module sft_lane
   // ---------------------------------------------------------------------------
   // Spare position results
   // ---------------------------------------------------------------------------
-  logic [1:0]          term_valid;
-  logic [1:0]          term_is_v;
-  logic [1:0]          term_index [2];
-  logic signed [31:0]  term_re    [2];
-  logic signed [31:0]  term_im    [2];
-  logic [1:0]          norm_done;
-  logic [1:0]          power_done;
-  logic [31:0]         power_term [2];
+  logic [1:0]         norm_done;
+  logic [1:0]         power_done;
+  logic [31:0]        power_term[EX_COUNT];
+  logic signed [34:0] ex_re     [EX_COUNT];
+  logic signed [34:0] ex_im     [EX_COUNT];
 
-  // A frequency term is the product shifted by 10; V is taken whole.
   for (genvar x = 0; x < EX_COUNT; x++) begin : g_ex_result
-    logic [EX_KIND_BITS-1:0] kind;
-    logic signed [34:0]      result_re;
-    logic signed [34:0]      result_im;
-
-    assign kind          = ex_result_kind[x];
-    assign result_re     = unit_re[ex_unit(x)];
-    assign result_im     = unit_im[ex_unit(x)];
-    assign term_is_v[x]  = (kind == KIND_V1) || (kind == KIND_V2);
-    assign term_valid[x] = term_is_v[x] || ((kind >= KIND_F1) && (kind <= KIND_F4));
-    assign term_index[x] = 2'(kind - KIND_F1);
-    assign term_re[x]    = term_is_v[x] ? result_re[31:0] : 32'(signed'(result_re[34:10]));
-    assign term_im[x]    = term_is_v[x] ? result_im[31:0] : 32'(signed'(result_im[34:10]));
-    assign norm_done[x]  = (kind == KIND_NORM);
-    assign power_done[x] = (kind == KIND_POW);
-    assign power_term[x] = 32'(result_re[34:10]);
+    assign ex_re[x]      = unit_re[ex_unit(x)];
+    assign ex_im[x]      = unit_im[ex_unit(x)];
+    assign norm_done[x]  = (ex_result_kind[x] == KIND_NORM);
+    assign power_done[x] = (ex_result_kind[x] == KIND_POW);
+    assign power_term[x] = 32'(ex_re[x][34:10]);
   end
 
   // ---------------------------------------------------------------------------
@@ -725,7 +724,7 @@ module sft_lane
     logic [31:0] held;
 
     always_ff @(posedge h_clk) begin
-      held <= {sat16(24'(unit_im[ex_unit(a)] >>> 14)), sat16(24'(unit_re[ex_unit(a)] >>> 14))};
+      held <= {sat16(24'(ex_im[a] >>> 14)), sat16(24'(ex_re[a] >>> 14))};
     end
 
     assign h_antenna[a] = held;
@@ -744,9 +743,27 @@ module sft_lane
     h_current <= h_new;
   end
 
+  // A power term is registered before it is added.
+  logic [1:0]  power_valid;
+  logic [31:0] power_value[EX_COUNT];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      power_valid <= '0;
+    end else begin
+      power_valid <= power_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < EX_COUNT; x++) begin
+      power_value[x] <= power_term[x];
+    end
+  end
+
   sft_clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (iteration_start || (|power_done) || reset),
+    .enable      (iteration_start || (|power_valid) || reset),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
@@ -755,8 +772,8 @@ module sft_lane
     if (reset || iteration_start) begin
       sts_power <= '0;
     end else begin
-      sts_power <= sts_power + (power_done[0] ? power_term[0] : 32'd0)
-                             + (power_done[1] ? power_term[1] : 32'd0);
+      sts_power <= sts_power + (power_valid[0] ? power_value[0] : 32'd0)
+                             + (power_valid[1] ? power_value[1] : 32'd0);
     end
   end
 
@@ -764,23 +781,21 @@ module sft_lane
   // Frequency loop
   // ---------------------------------------------------------------------------
   sft_freq_update u_freq (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .clear      (iteration_start),
-    .grid_bind  (grid_bind),
-    .start      (freq_start),
-    .term_valid (term_valid),
-    .term_is_v  (term_is_v),
-    .term_index (term_index),
-    .term_re    (term_re),
-    .term_im    (term_im),
-    .v_take     (v_take),
-    .v_pending  (v_pending),
-    .scaled_re  (scaled_re),
-    .scaled_im  (scaled_im),
-    .phi        (phi),
-    .phi_prev   (phi_prev)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .clear       (iteration_start),
+    .grid_bind   (grid_bind),
+    .start       (freq_start),
+    .result_kind (ex_result_kind),
+    .result_re   (ex_re),
+    .result_im   (ex_im),
+    .v_take      (v_take),
+    .v_pending   (v_pending),
+    .scaled_re   (scaled_re),
+    .scaled_im   (scaled_im),
+    .phi         (phi),
+    .phi_prev    (phi_prev)
   );
 
   // ---------------------------------------------------------------------------
@@ -836,15 +851,19 @@ module sft_lane
     assert ((THETA_G_CYCLE + ROT_LATENCY) % SLOT_CYCLES == E_CYCLE % SLOT_CYCLES);
     assert (THETA_G_CYCLE % SLOT_CYCLES != THETA_GP_CYCLE % SLOT_CYCLES);
     assert ((GP_CYCLE < ADD_BACK_CYCLE) && (ADD_BACK_CYCLE <= GP_CYCLE + SLOT_CYCLES));
-    assert (ADD_BACK_CYCLE + CMUL_LATENCY < E_CYCLE);
+    assert (ADD_BACK_CYCLE + CMUL_LATENCY <= E_CYCLE);
     assert (ADD_BACK_CYCLE + CMUL_LATENCY + SLOT_CYCLES > E_CYCLE);
-    assert (A_READ_CYCLE % SLOT_CYCLES != COMMIT_CYCLE % SLOT_CYCLES);
+    assert (CORR_CYCLE != 0);
+    assert (!chan_conflict());
+    assert ((COMMIT_CYCLE < REGEN_CYCLE) && (COMMIT_CYCLE >= REGEN_CYCLE - SLOT_CYCLES));
     assert (ADD_BACK_PHASE != REGEN_PHASE);
     assert ((CMULS_PER_LANE == 4) || (CORR_PHASE != ADD_BACK_PHASE && CORR_PHASE != REGEN_PHASE));
+    assert ((CMULS_PER_LANE == 3) || (CORR_PHASE != ex_phase(0)));
     assert ((CMULS_PER_LANE == 4) || (ex_phase(1) < SLOT_CYCLES));
     assert (P_SLOT - F3_SLOT < SYMBOLS);
     assert (N_SLOT * SLOT_CYCLES + ex_phase(1) <= Z_CYCLE + SYMBOLS * SLOT_CYCLES);
     assert (H_READY <= COMMIT_CYCLE);
+    assert (COMMIT_CYCLE - SYMBOLS * SLOT_CYCLES < N_SLOT * SLOT_CYCLES + ex_phase(0));
     assert (FREQ_SLOT < PERIOD_SLOTS - GP_AHEAD);
   end
 
@@ -853,8 +872,9 @@ module sft_lane
       assert (!(slot_start && read_next_first && ahead_next_first));
       assert (!(slot_start && src_wr_en));
       assert (!(a_read && commit));
-      assert (!(term_valid[0] && term_valid[1] && !term_is_v[0] && !term_is_v[1])
-              || (term_index[0] == term_index[1]));
+      assert (!((ex_result_kind[0] >= KIND_F1) && (ex_result_kind[0] <= KIND_F4)
+                && (ex_result_kind[1] >= KIND_F1) && (ex_result_kind[1] <= KIND_F4))
+              || (ex_result_kind[0] == ex_result_kind[1]));
     end
   end
 

@@ -21,6 +21,7 @@ module sft_lane_ctrl
   input  logic [3:0]              read_symbol,
   input  logic [1:0]              v_pending,
   output logic [SLOT_CYCLES-1:0]  phase,
+  output logic [SLOT_CYCLES-1:0]  job_phase,
   output logic                    iteration_start,
   output logic                    iteration_first,
   output logic                    gp_load,
@@ -56,6 +57,23 @@ module sft_lane_ctrl
   end
 
   assign phase = {phase_delay, slot_start};
+
+  // The multiplier jobs take their phase from a register of their own that
+  // expects each slot start from the previous slot, because slot_start
+  // reaches every block of the partition. Slots follow each other without a
+  // gap, so the two differ only at the first slot start after reset, when no
+  // job is due.
+  logic start_expected;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_expected <= 1'b0;
+    end else begin
+      start_expected <= phase[SLOT_CYCLES-1];
+    end
+  end
+
+  assign job_phase = {phase_delay, start_expected};
 
   // ---------------------------------------------------------------------------
   // Iteration events
@@ -150,8 +168,10 @@ module sft_lane_ctrl
   // ---------------------------------------------------------------------------
   // Subcarrier jobs sit at fixed slots after the subcarrier's first read, all
   // within 12 slots, so jobs of two subcarriers never meet. A free position
-  // takes a pending V product.
+  // takes a pending V product. Each job is decoded in the cycle before it
+  // runs, so the operand selection starts from a register.
   logic [EX_KIND_BITS-1:0] subcarrier_kind[EX_COUNT];
+  logic [EX_KIND_BITS-1:0] next_kind      [EX_COUNT];
   logic [EX_KIND_BITS-1:0] kind_delay     [EX_COUNT][CMUL_LATENCY];
 
   for (genvar x = 0; x < EX_COUNT; x++) begin : g_position
@@ -183,18 +203,18 @@ module sft_lane_ctrl
     left   = v_pending;
     v_take = '0;
     for (int x = 0; x < EX_COUNT; x++) begin
-      ex_kind[x] = KIND_NONE;
-      if (phase[ex_phase(x)]) begin
-        ex_kind[x] = subcarrier_kind[x];
+      next_kind[x] = KIND_NONE;
+      if (phase[(ex_phase(x) + SLOT_CYCLES - 1) % SLOT_CYCLES]) begin
+        next_kind[x] = subcarrier_kind[x];
         if (subcarrier_kind[x] == KIND_NONE) begin
           if (left[0]) begin
-            ex_kind[x] = KIND_V1;
-            left[0]    = 1'b0;
-            v_take[0]  = 1'b1;
+            next_kind[x] = KIND_V1;
+            left[0]      = 1'b0;
+            v_take[0]    = 1'b1;
           end else if (left[1]) begin
-            ex_kind[x] = KIND_V2;
-            left[1]    = 1'b0;
-            v_take[1]  = 1'b1;
+            next_kind[x] = KIND_V2;
+            left[1]      = 1'b0;
+            v_take[1]    = 1'b1;
           end
         end
       end
@@ -204,12 +224,14 @@ module sft_lane_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int x = 0; x < EX_COUNT; x++) begin
+        ex_kind[x] <= KIND_NONE;
         for (int s = 0; s < CMUL_LATENCY; s++) begin
           kind_delay[x][s] <= KIND_NONE;
         end
       end
     end else begin
       for (int x = 0; x < EX_COUNT; x++) begin
+        ex_kind[x]       <= next_kind[x];
         kind_delay[x][0] <= ex_kind[x];
         for (int s = 1; s < CMUL_LATENCY; s++) begin
           kind_delay[x][s] <= kind_delay[x][s-1];

@@ -56,59 +56,90 @@ module sft_lane_stream
   logic [5:0]  word;
   logic [1:0]  part;
   logic [15:0] ramp;
+  logic [10:0] advance_position;
+  logic [10:0] advance_index;
+  logic [7:0]  advance_subcarrier;
+  logic [5:0]  advance_word;
+  logic [1:0]  advance_part;
+  logic [3:0]  advance_symbol;
   logic [10:0] next_position;
   logic [7:0]  next_subcarrier;
   logic [1:0]  next_part;
   logic [3:0]  next_symbol;
+  logic        next_restart;
   logic [15:0] next_ramp;
   logic [15:0] minus_six_steps;
 
   always_comb begin
-    next_position   = position;
-    next_index      = index;
-    next_subcarrier = subcarrier;
-    next_word       = word;
-    next_part       = part;
-    next_symbol     = symbol;
-    if (load) begin
-      next_position   = '0;
-      next_index      = start_index;
-      next_subcarrier = start_subcarrier;
-      next_word       = start_word;
-      next_part       = start_part;
-      next_symbol     = '0;
+    advance_position   = position;
+    advance_index      = index;
+    advance_subcarrier = subcarrier;
+    advance_word       = word;
+    advance_part       = part;
+    advance_symbol     = symbol;
+    if (position != 11'(ITER_SLOTS)) begin
+      advance_position = position + 11'd1;
+    end
+    if (index == 11'(PADDED_RES - 1)) begin
+      advance_index      = '0;
+      advance_subcarrier = '0;
+      advance_word       = '0;
+      advance_part       = '0;
+      advance_symbol     = '0;
     end else begin
-      if (position != 11'(ITER_SLOTS)) begin
-        next_position = position + 11'd1;
-      end
-      if (index == 11'(PADDED_RES - 1)) begin
-        next_index      = '0;
-        next_subcarrier = '0;
-        next_word       = '0;
-        next_part       = '0;
-        next_symbol     = '0;
-      end else begin
-        next_index = index + 11'd1;
-        if (symbol == 4'(SYMBOLS - 1)) begin
-          next_symbol     = '0;
-          next_subcarrier = subcarrier + 8'd1;
-          if (part == 2'd2) begin
-            next_part = '0;
-            next_word = word + 6'd1;
-          end else begin
-            next_part = part + 2'd1;
-          end
+      advance_index = index + 11'd1;
+      if (symbol == 4'(SYMBOLS - 1)) begin
+        advance_symbol     = '0;
+        advance_subcarrier = subcarrier + 8'd1;
+        if (part == 2'd2) begin
+          advance_part = '0;
+          advance_word = word + 6'd1;
         end else begin
-          next_symbol = symbol + 4'd1;
+          advance_part = part + 2'd1;
         end
+      end else begin
+        advance_symbol = symbol + 4'd1;
       end
     end
   end
 
-  assign next_valid      = (next_position < 11'(ITER_SLOTS)) && (next_index < 11'(GRID_RES));
-  assign next_first      = next_valid && (next_symbol == 4'd0);
+  // The advance from the current RE is registered in every cycle, so that at
+  // the next slot start only the choice between it and a load remains
+  // before the symbol store and the request registers. The stream registers
+  // change only at a slot start, and a slot has at least two cycles.
+  logic [10:0] advanced_position;
+  logic [10:0] advanced_index;
+  logic [7:0]  advanced_subcarrier;
+  logic [5:0]  advanced_word;
+  logic [1:0]  advanced_part;
+  logic [3:0]  advanced_symbol;
+  logic        advanced_valid;
+  logic        advanced_first;
+
+  always_ff @(posedge clk) begin
+    advanced_position   <= advance_position;
+    advanced_index      <= advance_index;
+    advanced_subcarrier <= advance_subcarrier;
+    advanced_word       <= advance_word;
+    advanced_part       <= advance_part;
+    advanced_symbol     <= advance_symbol;
+    advanced_valid      <= (advance_position < 11'(ITER_SLOTS)) && (advance_index < 11'(GRID_RES));
+    advanced_first      <= (advance_position < 11'(ITER_SLOTS)) && (advance_index < 11'(GRID_RES)) && (advance_symbol == 4'd0);
+  end
+
+  // A load starts the stream at its first RE, which is always valid and of
+  // symbol 0.
+  assign next_position   = load ? 11'd0            : advanced_position;
+  assign next_index      = load ? start_index      : advanced_index;
+  assign next_subcarrier = load ? start_subcarrier : advanced_subcarrier;
+  assign next_word       = load ? start_word       : advanced_word;
+  assign next_part       = load ? start_part       : advanced_part;
+  assign next_symbol     = load ? 4'd0             : advanced_symbol;
+  assign next_valid      = load || advanced_valid;
+  assign next_first      = load || advanced_first;
+  assign next_restart    = load || (advanced_symbol == 4'd0);
   assign minus_six_steps = 16'(0) - (step << 2) - (step << 1);
-  assign next_ramp       = (next_symbol == 4'd0) ? minus_six_steps : ramp + step;
+  assign next_ramp       = next_restart ? minus_six_steps : ramp + step;
 
   sft_clock_gate u_stream_gate (
     .clk         (clk),
@@ -138,6 +169,13 @@ module sft_lane_stream
       ramp       <= next_ramp;
       valid      <= next_valid;
       first      <= next_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && slot_start) begin
+      assert ({advanced_position, advanced_index, advanced_subcarrier, advanced_word, advanced_part, advanced_symbol}
+              == {advance_position, advance_index, advance_subcarrier, advance_word, advance_part, advance_symbol});
     end
   end
 

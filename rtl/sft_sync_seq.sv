@@ -151,7 +151,18 @@ module sft_sync_seq (
     x1_index  <= index_mod(subcarrier, bound_m1);
   end
 
-  assign pss_negative = PSS_X[pss_index];
-  assign sss_negative = SSS_X0[x0_index] ^ SSS_X1[x1_index];
+  // The tables are read through a one-hot select, because synthesis turns a
+  // plain read of a constant vector into a ROM and moves the index register
+  // behind it, which puts the index arithmetic and the table in one cycle.
+  function automatic logic table_bit(input logic [126:0] table_bits, input logic [6:0] index);
+    logic [126:0] select;
+    for (int i = 0; i < 127; i++) begin
+      select[i] = (index == 7'(i));
+    end
+    return |(select & table_bits);
+  endfunction
+
+  assign pss_negative = table_bit(PSS_X, pss_index);
+  assign sss_negative = table_bit(SSS_X0, x0_index) ^ table_bit(SSS_X1, x1_index);
 
 endmodule

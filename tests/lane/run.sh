@@ -4,9 +4,9 @@
 # Lane bench: vectors from the model, Verilator build and runs
 # =============================================================================
 # usage: tests/lane/run.sh [CASE ...]
-# Runs every case with the package as it stands and with CMULS_PER_LANE = 3,
-# through a patched copy of the package in build/lane/cm3. Two cases also run
-# with Icarus as a four-state check, and one case with a corrupted expected RE
+# Runs every case with CMULS_PER_LANE = 4 and 3, through patched copies of
+# the package in build/lane/cm4 and build/lane/cm3. Two cases also run with
+# Icarus as a four-state check, and one case with a corrupted expected RE
 # must fail.
 
 set -u
@@ -46,19 +46,25 @@ build() {
     "$package" $lane_rtl tests/lane/sft_lane_tb.sv > "$out/$name.build.log" 2>&1
 }
 
-mkdir -p "$out/cm3"
-sed 's/localparam int CMULS_PER_LANE = 4;/localparam int CMULS_PER_LANE = 3;/' rtl/sft_pkg.sv > "$out/cm3/sft_pkg.sv"
-if ! grep -q "CMULS_PER_LANE = 3;" "$out/cm3/sft_pkg.sv"; then
-  echo "FAIL: the package copy for three multipliers was not made"
-  exit 1
-fi
+for variant in cm4 cm3; do
+  mkdir -p "$out/$variant"
+  sed "s/localparam int CMULS_PER_LANE = [34];/localparam int CMULS_PER_LANE = ${variant#cm};/" rtl/sft_pkg.sv > "$out/$variant/sft_pkg.sv"
+  if ! grep -q "CMULS_PER_LANE = ${variant#cm};" "$out/$variant/sft_pkg.sv"; then
+    echo "FAIL: the package copy for $variant was not made"
+    exit 1
+  fi
+done
 
 passed=0
 failed=0
 
+# A third argument gives the slot length that the run must report.
 check() {
-  local label=$1 log=$2
-  if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error\|Assertion failed\|ERROR" "$log"; then
+  local label=$1 log=$2 slots=${3:-}
+  if [ -n "$slots" ] && ! grep -q ", $slots slot cycles" "$log"; then
+    echo "FAIL $label: not run with $slots-cycle slots ($log)"
+    failed=$((failed + 1))
+  elif grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error\|Assertion failed\|ERROR" "$log"; then
     echo "PASS $label"
     passed=$((passed + 1))
   else
@@ -68,8 +74,7 @@ check() {
   fi
 }
 for variant in cm4 cm3; do
-  package=rtl/sft_pkg.sv
-  [ "$variant" = cm3 ] && package=$out/cm3/sft_pkg.sv
+  package=$out/$variant/sft_pkg.sv
   if ! build "$variant" "$package"; then
     tail -20 "$out/$variant.build.log"
     echo "FAIL: build $variant"
@@ -98,7 +103,7 @@ for variant in cm4 cm3; do
     fi
     log="$out/$variant.$label.log"
     "$out/$variant/bench" $args > "$log" 2>&1
-    check "$variant $label" "$log"
+    check "$variant $label" "$log" $((${variant#cm} == 4 ? 2 : 3))
   done
 done
 
