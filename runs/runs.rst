@@ -1,6 +1,6 @@
-=====================
+===================
 Kersantite-SFT runs
-=====================
+===================
 
 1 Run table
 ===========
@@ -13,17 +13,41 @@ is empty.
 
 .. table::
 
-   =====  ========  ====================================  ===========  ===========  =========  ========  =====  ===============
-   Run    Level     Change                                Stage        WNS (ps)     TNS (ns)   Hold      Ovfl   Area (um2)
-   =====  ========  ====================================  ===========  ===========  =========  ========  =====  ===============
-   P1a    sft_part  first synthesis, CMULS_PER_LANE 4     synthesis    not timed                                  7,533 std
-   P1b    sft_part  first synthesis, CMULS_PER_LANE 3     synthesis    not timed                                  6,616 std
-   P2     sft_part  RTL at 027ef43 with three multipliers global place -347.8       -80.4      +13.6              7,637 std
-   P3     sft_part  flat synthesis                        global place -540         -144.1                        rejected
-   P4     sft_part  ABC_AREA = 1                          global place -268                                       rejected, 35.5% SLVT
-   P5     sft_part  lane control and frequency paths      global place -120.9       -2.58      +12.1     0      7,511 std
-   T1     sft_top   first placement on partition views    global place -110.6       -17.2      +6.1               see record
-   =====  ========  ====================================  ===========  ===========  =========  ========  =====  ===============
+   ===  ========  ==================================  ============  =========  ========  =========  ========  ==========
+   Run  Level     Change                              Stage         WNS (ps)   TNS (ns)  Hold (ps)  Overflow  Area (um2)
+   ===  ========  ==================================  ============  =========  ========  =========  ========  ==========
+   P1a  sft_part  first synthesis, CMULS_PER_LANE 4   synthesis     not timed                                 7,533 std
+   P1b  sft_part  first synthesis, CMULS_PER_LANE 3   synthesis     not timed                                 6,616 std
+   P2   sft_part  RTL at 027ef43, three multipliers   global place  -347.8     -80.4     +13.6                7,637 std
+   P3   sft_part  flat synthesis                      global place  -540       -144.1                         rejected
+   P4   sft_part  ABC_AREA = 1                        global place  -268                                      rejected
+   P5   sft_part  lane control and frequency paths    global place  -120.9     -2.58     +12.1      0         7,511 std
+   P6   sft_part  multiplier split, RTL at 5190f8b    global place  -17.9      -0.067    +11.9      0         7,475 std
+   T1   sft_top   first placement on partition views  global place  -110.6     -17.2     +6.1                 section 5
+   ===  ========  ==================================  ============  =========  ========  =========  ========  ==========
+
+The function runs are listed below. Each ran on the RTL of the landing that records it.
+
+.. table::
+
+   ====  ==========================================  ========================================
+   Run   What                                        Result
+   ====  ==========================================  ========================================
+   M1    model tests (python3 -m unittest)           13 pass, 2 listed misses
+   F1    signoff lock, design, bench, mutants        12 of 12 runs pass; mutants 30 of 30 and
+                                                     18 of 20 in control logic (run P6)
+   F2    tests/fourstate/run.sh (Icarus)             no unknown control output after reset
+   F3    tests/sram/run.sh                           overwrite models pass, kit models fail
+   C1    signoff coverage                            100% of lines, 99.3% of branches
+   ====  ==========================================  ========================================
+
+The mutant survivors of F1 are a forward select of bank 3 stuck at 1 in its write
+enable (rtl/sft_xbar.sv) and the reset of the bank's slot phase (rtl/sft_bank.sv).
+Neither changes an output: the idle indices fall in banks 4 to 7, so whenever lane 4
+writes, the lane connected to bank 3 writes too, and a slot phase left over by a
+reset leaves its shift register before any request enable rises. C1 was run on the
+bench before the multiplier split; it leaves the backward-pointing vector of the
+CORDIC vectoring (a step above a quarter turn per symbol) uncovered.
 
 2 P1: first synthesis and the multiplier count
 ==============================================
@@ -80,9 +104,36 @@ no global-route overflow (M2 36%, M3 45%, M4 8%, M5 7%, M6 under 0.4%), hold
 The outline is derived from the scan netlist's 7,010 um2 with 16% growth to routing,
 plus taps and SRAMs, over 54%.
 
-4 T1: top placement
+4 P6: the multiplier split
+==========================
+
+The multiply of each complex multiplier was split into one more stage, so no product
+is formed in one cycle. P6 is the CI run of the clean checkout at 5190f8b, with
+8 threads, 18 minutes 51 seconds for the whole test target. The partition then
+synthesized to 53,235 cells (9,234 um2 with the SRAMs) and placed at 54,984 cells and
+7,475 um2, with 21.6% SLVT and 50.3% utilization. The 16 chains hold 431 or 432 of the
+6,903 scan flops. The worst endpoints remain in the multipliers::
+
+     -17.9  20  u_lane/g_unit[1].u_cmul/k1_part[0][15]$_DFF_P_/QN  u_lane/g_unit[1].u_cmul/g_product_stage.k1_q[34]$_DFF_P_/D
+     -17.2  24  u_lane/g_unit[1].u_cmul/op_b_diff[4]$_DFF_P_/QN  u_lane/g_unit[1].u_cmul/k2_part[0][22]$_DFF_P_/D
+
+.. table::
+
+   ==================  =========  =========
+   Figure at SS        P5         P6
+   ==================  =========  =========
+   WNS                 -120.9 ps  -17.9 ps
+   TNS                 -2.58 ns   -0.067 ns
+   failing endpoints   84         7
+   cells after place   56,721     54,984
+   ==================  =========  =========
+
+Hold at FF is -0.3 ps with ideal clocks, at the SRAM address pins, and needs the hold
+buffers of the clock-tree stage. The picture in runs/sft_part_placed.png is of P5.
+
+5 T1: top placement
 ===================
 
 The top was placed with the partition's views written from its placed database. It
 missed by 110.6 ps at SS. The crossbar paths from the farthest partitions met their
-budget. The record of the top's runs is completed in section 5.
+budget. 
