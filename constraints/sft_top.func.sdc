@@ -97,10 +97,13 @@ set_input_delay {*}$axi_edge  -min 0 [get_ports axi_aresetn]
 
 # Each reset is asserted asynchronously into its synchronizer's clears, and the
 # synchronizer output drops the domain's ready and valid outputs at once.
-# Release is retimed by the synchronizer, so only a bound of two periods of the
-# reset's own clock is kept, pin to clear and pin to output, and no hold check.
+# Release is retimed by the synchronizer, so a bound of two periods of the
+# reset's own clock is kept, pin to clear and pin to output.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] [expr {2 * $core_period}]
+# No hold check on the asynchronous assertion
 set_false_path -hold -from [get_ports core_rst_n]
+
 # The register reset is bounded alike, in periods of axi_aclk
 set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] [expr {2 * $axi_period}]
+# No hold check on the asynchronous assertion
 set_false_path -hold -from [get_ports axi_aresetn]

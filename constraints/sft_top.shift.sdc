@@ -63,10 +63,13 @@ set_output_delay {*}$axi_edge -min 0    [get_ports -filter "direction == output"
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# The resets still clear their synchronizers asynchronously in this mode. They
-# are bounded to one shift period, pin to clear, with no hold check.
+# The resets still clear their synchronizers asynchronously in this mode. Each
+# is bounded to one shift period, pin to clear.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $shift_period
+# No hold check on the asynchronous assertion
 set_false_path -hold -from [get_ports core_rst_n]
+
 # The register reset is bounded alike
 set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] $shift_period
+# No hold check on the asynchronous assertion
 set_false_path -hold -from [get_ports axi_aresetn]

@@ -11,7 +11,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/sft_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/sft_top/base
 
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
-TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
+TOP_PLACED_ODB    := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 # DFFHQx4 has no scan twin.
@@ -23,7 +23,8 @@ TOP_THREADS  ?= 6
 # ------------------------------------------------------------------------------
 # The partition's own abstract and Liberty at each corner are used when they
 # exist. Until then the views are written here from the partition's latest
-# placed database, one corner a session.
+# placed database, one corner a session, with the top's M6 bands opened and
+# the partition's clock made ideal.
 PART_VIEWS     ?= $(TOP_ROOT)/build/sft_part/views
 PART_PLACED    ?= $(TOP_ROOT)/build/sft_part/results/asap7/sft_part/base/3_3_place_gp.odb
 TOP_ABSTRACT   := $(TOP_WORK)/part_abstract
@@ -41,7 +42,7 @@ TOP_PART_FAST := $(TOP_PART_DIR)/sft_part_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST) \
-           NUM_CORES=$(TOP_THREADS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
+           "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
 TOP_ABS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(TOP_ROOT)/flow/sft_part/config.mk WORK_HOME=$(TOP_ABSTRACT) \
@@ -56,13 +57,13 @@ TOP_ABS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RTL := $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/designs/sft_top.json))
 
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_ROOT)/designs/sft_top.json $(TOP_CONFIG) \
-                    $(TOP_ROOT)/constraints/sft_top.func.sdc
+                    $(addprefix $(TOP_ROOT)/constraints/sft_top.,func.sdc flow.sdc)
 TOP_VIEWS_INPUTS := $(wildcard $(PART_VIEWS)/sft_part* $(PART_PLACED)) \
-                    $(TOP_ROOT)/flow/sft_top/open_part_bands.tcl
+                    $(addprefix $(TOP_ROOT)/flow/sft_top/,open_part_bands.tcl ideal_part_clock.tcl)
 TOP_FLOOR_INPUTS := $(TOP_STAMPS)/synth.sum $(TOP_STAMPS)/views.done \
                     $(TOP_PART_LEF) $(TOP_PART_SLOW) \
                     $(addprefix $(TOP_ROOT)/flow/sft_top/,place_partitions.tcl pdn.tcl)
-TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sum \
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sum $(TOP_ROOT)/flow/top.mk \
                     $(addprefix $(TOP_ROOT)/flow/sft_top/,place_pins.tcl place_guides.tcl place_release.tcl)
 TOP_REPORT_INPUTS := $(TOP_STAMPS)/place.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,report_place.tcl picture.tcl)
 
@@ -102,7 +103,9 @@ ifneq ($(wildcard $(PART_PLACED)),)
 	$(TOP_ABS_ORFS) CORNERS=slow do-generate_abstract
 	$(TOP_ABS_ORFS) CORNERS=fast do-generate_abstract
 	$(TOP_ABS_ORFS) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
-	cp $(addprefix $(TOP_ABS_RESULT)/sft_part_,slow.lib fast.lib typical.lib) $(TOP_PART_DIR)/
+	for corner in slow fast typical; do \
+	  tclsh $(TOP_ROOT)/flow/sft_top/ideal_part_clock.tcl $(TOP_ABS_RESULT)/sft_part_$$corner.lib \
+	    $(TOP_PART_DIR)/sft_part_$$corner.lib; done
 	tclsh $(TOP_ROOT)/flow/sft_top/open_part_bands.tcl $(TOP_ABS_RESULT)/sft_part.lef $(TOP_PART_LEF)
 else
 	@echo "No partition database at $(PART_PLACED): the views in $(TOP_PART_DIR) stay"
@@ -116,9 +119,11 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/synth.do
 	$(TOP_ORFS) do-1_synth do-floorplan
 	touch $@
 
+# Placement ends with the flow's setup repair on the legal placement, since
+# the stock placement stage repairs only slew, capacitance and fanout.
 top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
 	touch $@
 
 # Placed timing at SS and FF, spine congestion, and the picture in runs/

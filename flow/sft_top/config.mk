@@ -18,7 +18,8 @@ export PLATFORM        = asap7
 export VERILOG_FILES      = $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/designs/sft_top.json))
 export SYNTH_BLACKBOXES   = sft_part
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(TOP_ROOT)/constraints/sft_top.func.sdc
+export SDC_FILE           = $(TOP_ROOT)/constraints/sft_top.flow.sdc
+export TOP_FUNC_SDC       = $(TOP_ROOT)/constraints/sft_top.func.sdc
 
 # Partition views, handed in by the make fragment. Synthesis runs without them.
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -36,22 +37,22 @@ export ASAP7_USE_VT            = RVT LVT
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
-export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^set core_period +([0-9.]+).*/\1/p' $(SDC_FILE))
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^set core_period +([0-9.]+).*/\1/p' $(TOP_FUNC_SDC))
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Four partitions a row with 10 um channels and 6 um edges, two rows about a
-# 30 um spine. The square side is the larger of the two sums, rounded up to
-# 1.08 um (four rows, twenty sites).
+# Four partitions a row with plain channels between them and at least 6 um at
+# the die edges, two rows about the spine. The square side is the larger of
+# the two sums, rounded up to 1.08 um (four rows, twenty sites).
+export TOP_CHANNEL_UM = 10
+export TOP_SPINE_UM   = 30
+TOP_EDGE_UM   := 6
 PART_SIZE     := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_LEF) 2>/dev/null)
-TOP_DIE_SIDE  := $(shell echo $(PART_SIZE) | awk '{w = 4*$$1 + 3*10 + 2*6; h = 2*$$2 + 30 + 2*6; s = (w > h) ? w : h; printf "%.2f", 1.08 * int(s / 1.08 + 0.999999)}')
+TOP_DIE_SIDE  := $(shell echo $(PART_SIZE) | awk '{w = 4*$$1 + 3*$(TOP_CHANNEL_UM) + 2*$(TOP_EDGE_UM); h = 2*$$2 + $(TOP_SPINE_UM) + 2*$(TOP_EDGE_UM); s = (w > h) ? w : h; printf "%.2f", 1.08 * int(s / 1.08 + 0.999999)}')
 TOP_CORE_EDGE := $(shell echo $(TOP_DIE_SIDE) | awk '{printf "%.2f", $$1 - 0.54}')
 export DIE_AREA  = 0 0 $(TOP_DIE_SIDE) $(TOP_DIE_SIDE)
 export CORE_AREA = 0.54 0.54 $(TOP_CORE_EDGE) $(TOP_CORE_EDGE)
-
-export TOP_CHANNEL_UM = 10
-export TOP_EDGE_UM    = 6
 
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/place_partitions.tcl
 export MACRO_PLACE_HALO    = 1 1
@@ -68,7 +69,10 @@ export PRE_GLOBAL_PLACE_TCL         = $(TOP_HOOKS)/place_guides.tcl
 export PRE_DETAIL_PLACE_TCL         = $(TOP_HOOKS)/place_release.tcl
 export PLACE_DENSITY                = 0.55
 export GPL_TIMING_DRIVEN            = 1
-export GPL_ROUTABILITY_DRIVEN       = 1
+# Routability inflation grew the crossbar's cells by 529% inside their
+# region, and the placer diverged (GPL-0305). Congestion is judged by global
+# routing instead.
+export GPL_ROUTABILITY_DRIVEN       = 0
 
 # ------------------------------------------------------------------------------
 # Routing

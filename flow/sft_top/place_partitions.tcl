@@ -28,7 +28,7 @@ set height [expr {double([$master getHeight]) / $units}]
 # Columns step by one partition and one channel. Whatever the die rounding
 # adds goes to the die edges, never into the channels or the spine.
 set channel [expr {double($::env(TOP_CHANNEL_UM))}]
-set spine   30.0
+set spine   [expr {double($::env(TOP_SPINE_UM))}]
 set edge_x  [expr {($side - 4 * $width - 3 * $channel) / 2.0}]
 set edge_y  [expr {($side - 2 * $height - $spine) / 2.0}]
 

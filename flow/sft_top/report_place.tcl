@@ -133,3 +133,44 @@ foreach cut $cuts {
   }
 }
 close $spine
+
+# ------------------------------------------------------------------------------
+# Overflow by area
+# ------------------------------------------------------------------------------
+# Global route overflow summed over the spine, the channels and the area over
+# the partitions, from the congestion report's tiles.
+set upper_y0 [expr {double([[[$block findInst u_part0] getBBox] yMin]) / $units}]
+set lower_y1 [expr {double([[[$block findInst u_part4] getBBox] yMax]) / $units}]
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sft_part"} { lappend parts [$inst getBBox] }
+}
+
+set areas [dict create spine 0 partitions 0 channels 0]
+set report [open $out/congestion.rpt]
+while {[gets $report line] >= 0} {
+  regexp {overflow:(\d+)} $line -> overflow
+  if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+  set x [expr {($x0 + $x1) / 2.0 * $units}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set area channels
+  if {$y > $lower_y1 && $y < $upper_y0} {
+    set area spine
+  } else {
+    foreach box $parts {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y * $units > [$box yMin] && $y * $units < [$box yMax]} {
+        set area partitions
+        break
+      }
+    }
+  }
+  dict incr areas $area $overflow
+}
+close $report
+
+set spine [open $out/spine.txt a]
+puts $spine "\narea        overflow"
+dict for {area overflow} $areas {
+  puts $spine [format "%-10s  %8d" $area $overflow]
+}
+close $spine
