@@ -24,6 +24,7 @@ is empty.
    P5   sft_part  lane control and frequency paths    global place  -120.9     -2.58     +12.1      0         7,511 std
    P6   sft_part  multiplier split, RTL at 5190f8b    global place  -17.9      -0.067    +11.9      0         7,475 std
    T1   sft_top   first placement on partition views  global place  -110.6     -17.2     +6.1                 section 5
+   T2   sft_top   setup repair after legalization     global place  -0.9       -0.002    +6.7                 section 5
    ===  ========  ==================================  ============  =========  ========  =========  ========  ==========
 
 The function runs are listed below. Each ran on the RTL of the landing that records it.
@@ -131,9 +132,51 @@ synthesized to 53,235 cells (9,234 um2 with the SRAMs) and placed at 54,984 cell
 Hold at FF is -0.3 ps with ideal clocks, at the SRAM address pins, and needs the hold
 buffers of the clock-tree stage. The picture in runs/sft_part_placed.png is of P5.
 
-5 T1: top placement
-===================
+5 T1 and T2: top placement
+==========================
 
-The top was placed with the partition's views written from its placed database. It
-missed by 110.6 ps at SS. The crossbar paths from the farthest partitions met their
-budget. 
+The top was placed with partition views written from the partition's placed
+database (P5), so its figures are estimates. The runs that decided something are
+listed below with the tool's lines and the fix.
+
+- The power grid stage printed "Inserting grid: top" twice and ran 30 minutes at
+  24 GB, because the project's script called pdngen and the flow called it again.
+  The project's call was removed, and the stage takes seconds.
+- The abstract written by write_abstract_lef -bloat_occupied_layers obstructed all
+  of M6 (LAYER M6 ; RECT 1.008 0 102.69 207.653). open_part_bands.tcl reopens tracks
+  16 to 31 of every band in the interim view, and the check counts 67 open bands of
+  16 top tracks each.
+- The view carried the partition's unbuffered clock (max_clock_tree_path 9306 ps),
+  which put u_part7/lane_req_wr_data[15] at -9141.2 ps. ideal_part_clock.tcl drops
+  those arcs until views come from a database with its clock tree.
+- The timing model keeps the scan arcs whatever scan_en is, so scan_in to partition
+  and partition to scan_out missed by 110.6 ps in mode func. Those ports now carry
+  functional-mode false paths with their reason (T1: -110.6 ps).
+- Without guidance the crossbar spread over x = 21 to 448 um, and five region
+  variants failed in legalization (DPL-0017, DPL-0008, DPL-0036). The region now
+  steers global placement and is released before legalization (largest move
+  52.9 um), with GPL_ROUTABILITY_DRIVEN = 0 after a divergence (GPL-0305).
+- A setup repair after legalization (7 resizes, 2 buffers) took WNS from -87.5 to
+  -0.9 ps (T2).
+
+T2 has 17,045 top cells at synthesis (the crossbar 9,666, drain 3,538, report 1,506)
+and 19,990 after placement, on a die of 448.2 um with channels of 9.936 um and a
+29.984 um spine. The worst crossbar leg is the return from u_part4 at +141.3 ps. At
+FF hold is -3.7 ps on grid_in_data into the ingest register, left to the repair after
+the clock tree.
+
+.. table::
+
+   ===========================  =========  ========
+   Figure at SS                 T1         T2
+   ===========================  =========  ========
+   WNS                          -110.6 ps  -0.9 ps
+   TNS                          -17.2 ns   -1.8 ps
+   hold WNS                     +6.1 ps    +6.7 ps
+   ===========================  =========  ========
+
+Global route of T2 still overflows: 97,498 in all (M2 24,720, M4 29,942, M6 36,138,
+M7 5,026 with 1.9% of M7 used), of which 16,892 in tiles over the partitions and
+3,761 in the spine. The margins that the interim view adds beside each band, and the
+blocked lower layers over the partitions, are the first suspects; the count must be
+taken again with the partition's own abstract before any routing.

@@ -18,14 +18,14 @@ measured figure and the run that gave it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.89 ps, slack >= 0 | partition -17.9 ps (TNS -66.9 ps), top -110.6 ps after global placement, ideal clocks | P6, T1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.89 ps, slack >= 0 | partition -17.9 ps (TNS -66.9 ps), top -0.9 ps (TNS -1.8 ps) after global placement, ideal clocks | P6, T2 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank | F1 |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | F1 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles | F1 |
 | Partition size | about 26,000 cells | 52,755 cells at first synthesis | P1b |
-| Top size | about 15,000 cells | 17,053 cells at first synthesis | T1 |
+| Top size | about 15,000 cells | 17,045 cells at synthesis, partitions aside | T2 |
 | Partition outline | aspect 1.5 to 2, 54% routed | 101.52 x 202.752 um (2.00), 50.3% at placement, not routed | P6 |
-| Top outline | square, channels at most 12 um | 448.2 um square, 10 um channels | T1 |
+| Top outline | square, channels at most 12 um | 448.2 um square, 9.936 um channels | T2 |
 | SLVT share | at most 35% of cells | partition 21.6% | P6 |
 | Scan chains | at most 600 flops, none crossing a partition | partition 16 chains of 431 or 432 | P6 |
 | Static IR drop | 0.7% partition, 1.8% top | not measured | |
@@ -43,9 +43,10 @@ both levels' early sign-off.
 
 Open items:
 
-- Placed timing at SS is within 5% of the period in the partition (-17.9 ps, inside
-  the multipliers) but not yet at the top (-110.6 ps, on views of an earlier
-  partition).
+- Placed timing at SS is within 5% of the period at both levels (partition -17.9 ps
+  inside the multipliers, top -0.9 ps), but the top rests on interim partition views
+  written from a placed database with ideal clocks, and its global route overflows
+  over the partitions (97,498 in all).
 - Both levels are about twice their planned cell counts; the outline and die grew
   with them (partition 101.52 x 202.752 um, die 448.2 um instead of 85 x 170 um and
   382 um).
