@@ -104,10 +104,10 @@
       "+test=drift",
       "+test=registers",
       "+test=backpressure +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_axi +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_core +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_axi +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   }
 }

@@ -185,6 +185,23 @@ task automatic settle();
 endtask
 
 // ----------------------------------------------------------------------------
+// Reset releases
+// ----------------------------------------------------------------------------
+// A reset reaches the registers of its domain at the fourth edge after its
+// pin rises, and its shortest length is 4 cycles of its own clock. A rise is
+// kept as the count of core edges before it. A clocked block sees the count
+// before its own edge, which is therefore edge cycle + 1 - rise after it.
+localparam int RELEASE_EDGES  = 4;
+localparam int SHORTEST_RESET = 4;
+
+longint core_rise_cycle = 0;
+longint axi_rise_cycle  = 0;
+
+function automatic int edges_after(input longint rise);
+  return int'(cycle + 1 - rise);
+endfunction
+
+// ----------------------------------------------------------------------------
 // Checkers and drivers
 // ----------------------------------------------------------------------------
 `include "sft_tb_streams.svh"
@@ -225,7 +242,8 @@ task automatic assert_core_reset();
 endtask
 
 task automatic release_core_reset();
-  core_rst_n <= 1'b1;
+  core_rst_n      <= 1'b1;
+  core_rise_cycle = cycle;
 endtask
 
 task automatic assert_axi_reset();
@@ -237,7 +255,8 @@ task automatic assert_axi_reset();
 endtask
 
 task automatic release_axi_reset();
-  axi_aresetn <= 1'b1;
+  axi_aresetn    <= 1'b1;
+  axi_rise_cycle = cycle;
 endtask
 
 task automatic power_on_reset();
@@ -246,6 +265,40 @@ task automatic power_on_reset();
   release_core_reset();
   release_axi_reset();
   core_cycles(8);
+endtask
+
+// Outputs as the simulator starts them, before either reset falls
+logic [127:0] start_outputs;
+
+initial begin
+  #0.05;
+  start_outputs = {s_axi_rdata, rpt_out_data, res_out_data};
+end
+
+// Both resets at their minimum length from the simulator's start state. That
+// state is random only with +verilator+rand+reset+2, so a start of zeros fails.
+task automatic shortest_power_on_reset();
+  if (start_outputs == '0)
+    fail("outputs start at zero; the run needs +verilator+rand+reset+2 for a random start state");
+  note($sformatf("start state: s_axi_rdata 0x%08h rpt_out_data 0x%08h res_out_data 0x%016h", start_outputs[127:96],
+                 start_outputs[95:64], start_outputs[63:0]));
+  fork
+    begin
+      delay_ps(SHORTEST_RESET * period_ps);
+      release_core_reset();
+    end
+    begin
+      delay_ps(2 * SHORTEST_RESET * period_ps);
+      release_axi_reset();
+    end
+  join
+  core_cycles(8);
+  expect_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "after the shortest power-on reset");
+  expect_register(REG_STATUS, 32'hF, 32'h0, "after the shortest power-on reset");
+  expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'h0, "after the shortest power-on reset");
+  expect_meters_clear("after the shortest power-on reset");
+  note($sformatf("power-on reset of %0d core and %0d axi_aclk cycles from a random start", SHORTEST_RESET,
+                 SHORTEST_RESET));
 endtask
 
 // With cut_beats set, the last grid is restarted after that many beats of the
@@ -306,6 +359,107 @@ task automatic expect_grid_length(input longint started, input int iterations, i
   if (length > longint'(grid_cycles(iterations) + START_MARGIN) || length < shortest)
     fail($sformatf("%s: report %0d cycles after the start was seen, expected %0d to %0d for %0d iterations",
                    what, length, shortest, grid_cycles(iterations) + START_MARGIN, iterations));
+endtask
+
+// ----------------------------------------------------------------------------
+// First transfers after a reset
+// ----------------------------------------------------------------------------
+// The core edge, counted from the rise of the reset pin, at which each port
+// first transfers after it, or 0 while none has. Writes count from the later
+// of the two pins, and reads from the register reset alone, since a core
+// reset does not hold them.
+localparam int FIRST_GRID  = 0;
+localparam int FIRST_FRAME = 1;
+localparam int FIRST_WRITE = 2;
+localparam int FIRST_READ  = 3;
+
+int first_edge [4] = '{0, 0, 0, 0};
+
+always @(posedge core_clk) begin
+  if (!core_rst_n) begin
+    first_edge[FIRST_GRID]  = 0;
+    first_edge[FIRST_FRAME] = 0;
+  end else begin
+    if (first_edge[FIRST_GRID] == 0 && grid_in_valid && grid_in_ready)
+      first_edge[FIRST_GRID] = edges_after(core_rise_cycle);
+    if (first_edge[FIRST_FRAME] == 0 && src_in_valid && src_in_ready)
+      first_edge[FIRST_FRAME] = edges_after(core_rise_cycle);
+  end
+end
+
+always @(posedge axi_aclk) begin
+  if (!core_rst_n || !axi_aresetn)
+    first_edge[FIRST_WRITE] = 0;
+  else if (first_edge[FIRST_WRITE] == 0 && s_axi_awvalid && s_axi_awready)
+    first_edge[FIRST_WRITE] = edges_after((core_rise_cycle > axi_rise_cycle) ? core_rise_cycle : axi_rise_cycle);
+  if (!axi_aresetn)
+    first_edge[FIRST_READ] = 0;
+  else if (first_edge[FIRST_READ] == 0 && s_axi_arvalid && s_axi_arready)
+    first_edge[FIRST_READ] = edges_after(axi_rise_cycle);
+end
+
+// Latest core edges after the pin rises. The core streams open one edge after
+// the release, when the partitions' own stage releases, and the AXI write
+// readies 3 to 5 core cycles after it. The register domain opens one
+// axi_aclk edge after its release. Each access is taken at the next edge of
+// its clock.
+localparam int CORE_FIRST_EDGE  = RELEASE_EDGES + 2;
+localparam int WRITE_FIRST_EDGE = RELEASE_EDGES + 7;
+localparam int AXI_FIRST_EDGE   = 2 * (RELEASE_EDGES + 2);
+
+task automatic expect_first_transfer(input int port, input int latest, input string what);
+  longint start = cycle;
+  while (first_edge[port] == 0) begin
+    @(posedge core_clk);
+    if (cycle - start > 400)
+      fail($sformatf("%s: not taken within 400 cycles of the reset's release", what));
+  end
+  if (first_edge[port] > latest)
+    fail($sformatf("%s: taken at core edge %0d after the reset pin rose, expected by edge %0d", what,
+                   first_edge[port], latest));
+endtask
+
+// ----------------------------------------------------------------------------
+// Transfers between the clock domains
+// ----------------------------------------------------------------------------
+// A METER_CLEAR write goes from the register domain to the core and a read of
+// GRID_COUNT from the core to the register domain. They start together, and
+// the task returns at the edge at which the later one is taken.
+logic [31:0] crossing_count    = 32'h0;
+bit          crossing_answered = 1'b0;
+bit          crossing_finished = 1'b0;
+int          crossing_reports  = 0;
+
+task automatic start_crossings();
+  longint writes = axi_writes_done;
+  longint reads  = axi_reads_accepted;
+
+  crossing_finished = 1'b0;
+  fork
+    axi_write(REG_METER_CLEAR, 32'h1);
+    begin
+      axi_read(REG_GRID_COUNT, crossing_count, crossing_answered);
+      crossing_finished = 1'b1;
+    end
+  join_none
+  wait (axi_writes_done != writes && axi_reads_accepted != reads);
+  crossing_reports = rpt_frames;
+endtask
+
+// GRID_COUNT counts a grid before its report is taken, so it leads the
+// bench's report count by one at most
+task automatic expect_crossing_read(input bit must_answer, input string when);
+  longint start = cycle;
+  while (!crossing_finished) begin
+    @(posedge core_clk);
+    if (cycle - start > 400)
+      fail($sformatf("read of GRID_COUNT taken before the %s: no end within 400 cycles", when));
+  end
+  if (must_answer && !crossing_answered)
+    fail($sformatf("read of GRID_COUNT taken before the %s got no response", when));
+  if (crossing_answered && crossing_count != 32'(crossing_reports) && crossing_count != 32'(crossing_reports + 1))
+    fail($sformatf("read of GRID_COUNT taken before the %s returned %0d with %0d reports taken", when,
+                   crossing_count, crossing_reports));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -706,7 +860,7 @@ task automatic test_reset_core();
 
   watchdog_cycles = 2 * grid_cycles(1) + 16000;
   load_case("single", 1, 1, 8'hFF);
-  power_on_reset();
+  shortest_power_on_reset();
   configure(1);
   res_busy_chance = 8;
 
@@ -771,6 +925,93 @@ task automatic test_reset_core();
   wait_for_grids(1, grid_cycles(1) + 6000, "grid after the core reset");
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd1, "after the grid following the core reset");
   expect_iteration_meter("after the grid following the core reset");
+
+  sweep_core_reset();
+endtask
+
+// ----------------------------------------------------------------------------
+// Core reset alone at minimum length
+// ----------------------------------------------------------------------------
+// The pin falls in the half cycle `halves` after the transfers and is held
+// low for the minimum length. A CONFIG write, and with streams set a grid and
+// its frame, wait through the reset.
+task automatic pulse_core_reset(input int halves, input bit streams = 1'b0);
+  int at = offset_ps(halves);
+
+  delay_ps(at);
+  assert_core_reset();
+  fork
+    axi_write(REG_CONFIG, 32'h01);
+  join_none
+  if (streams) begin
+    fork
+      send_frame(0);
+      send_grid(0);
+    join_none
+  end
+  delay_ps(SHORTEST_RESET * period_ps);
+  release_core_reset();
+  note($sformatf("core reset of %0d cycles, %0d ps after the transfers", SHORTEST_RESET, at));
+endtask
+
+// Each round leaves traffic at a random point, starts the transfers between
+// the clock domains and drops the core reset at the next half-cycle offset
+// from them. A last reset, with the streams idle, has a grid and its frame
+// taken in the first cycle after it.
+task automatic sweep_core_reset();
+  localparam int ROUNDS = 6;
+  longint responses;
+
+  watchdog_cycles = cycle + ROUNDS * 8000 + grid_cycles(1) + 12000;
+  for (int round = 0; round < ROUNDS; round++) begin
+    grid_gap_chance  = random_below(6);
+    frame_gap_chance = random_below(6);
+    res_busy_chance  = random_below(8);
+    rpt_busy_chance  = random_below(8);
+    traffic_stop     = 1'b0;
+    fork
+      send_frame(0);
+      send_grid(0);
+    join_none
+    core_cycles(random_below(6500));
+
+    responses = axi_responses;
+    start_crossings();
+    pulse_core_reset(round);
+    expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
+    expect_crossing_read(1'b1, "core reset");
+
+    traffic_stop = 1'b1;
+    wait_drivers_idle(4000, "traffic after the core reset");
+    core_cycles(8);
+    if (axi_responses != responses + 2)
+      fail($sformatf("%0d responses to the METER_CLEAR and CONFIG writes around the core reset",
+                     axi_responses - responses));
+    expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'h0, "after the core reset");
+    expect_meters_clear("after the core reset");
+    expect_register(REG_STATUS, 32'hF, (frame_done_q.size() != 0) ? 32'h4 : 32'h0, "after the core reset");
+    expect_register(REG_CONFIG, CONFIG_FIELDS, 32'h01, "after the write held through the core reset");
+    note($sformatf("round %0d: core reset %0d half cycles after the transfers, write taken at core edge %0d",
+                   round, round, first_edge[FIRST_WRITE]));
+  end
+
+  // First cycle after the reset
+  traffic_stop     = 1'b0;
+  grid_gap_chance  = 0;
+  frame_gap_chance = 0;
+  res_busy_chance  = 0;
+  rpt_busy_chance  = 0;
+  start_crossings();
+  pulse_core_reset(random_below(6), 1'b1);
+  expect_first_transfer(FIRST_GRID, CORE_FIRST_EDGE, "first grid beat after the core reset");
+  expect_first_transfer(FIRST_FRAME, CORE_FIRST_EDGE, "first frame word after the core reset");
+  expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
+  expect_crossing_read(1'b1, "core reset");
+  note($sformatf("grid, frame and CONFIG write taken at core edges %0d, %0d and %0d after core_rst_n rose",
+                 first_edge[FIRST_GRID], first_edge[FIRST_FRAME], first_edge[FIRST_WRITE]));
+  wait_for_grids(1, grid_cycles(1) + 6000, "grid taken in the first cycle after the core reset");
+  expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd1, "after the grid taken in the first cycle after the core reset");
+  expect_iteration_meter("after the grid taken in the first cycle after the core reset");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -784,7 +1025,7 @@ task automatic test_reset_axi();
 
   watchdog_cycles = 2 * grid_cycles(2) + 16000;
   load_case("few", 2, 2, 8'h52);
-  power_on_reset();
+  shortest_power_on_reset();
   configure(2);
 
   fork
@@ -840,6 +1081,99 @@ task automatic test_reset_axi();
   configure(2);
   wait_for_grids(2, grid_cycles(2) + 6000, "grid 1 after enable");
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd2, "after two grids");
+
+  sweep_axi_reset();
+endtask
+
+// ----------------------------------------------------------------------------
+// Register reset alone at minimum length
+// ----------------------------------------------------------------------------
+task automatic pulse_axi_reset(input int halves);
+  int at = offset_ps(halves);
+
+  delay_ps(at);
+  assert_axi_reset();
+  delay_ps(2 * SHORTEST_RESET * period_ps);
+  release_axi_reset();
+  note($sformatf("register reset of %0d cycles, %0d ps after the transfers", SHORTEST_RESET, at));
+endtask
+
+// Grids of the single case run back to back. Each round waits until a grid
+// has ended since the last METER_CLEAR, starts the transfers between the
+// clock domains and drops the register reset at the next half-cycle offset
+// from them. CONFIG is read and written again in the first cycle after it.
+// The core is not reset, so the METER_CLEAR completes, which ITER_CYCLES
+// shows unless a grid ended in the meantime.
+bit sweep_traffic = 1'b0;
+
+task automatic sweep_axi_reset();
+  localparam int ROUNDS = 6;
+  logic [31:0] meter;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  int          cleared = 0;
+  int          reports = rpt_frames;
+
+  watchdog_cycles = cycle + ROUNDS * 8000 + 2 * grid_cycles(1) + 12000;
+  load_case("single", 1, 1, 8'hFF);
+  configure(1);
+  grid_gap_chance  = random_below(4);
+  frame_gap_chance = random_below(4);
+  res_busy_chance  = random_below(4);
+  rpt_busy_chance  = random_below(4);
+  sweep_traffic    = 1'b1;
+  fork
+    while (sweep_traffic) begin
+      fork
+        send_frame(0);
+        send_grid(0);
+      join
+    end
+  join_none
+
+  for (int round = 0; round < ROUNDS; round++) begin
+    forever begin
+      read_register(REG_ITER_CYCLES, meter);
+      if (meter[15:0] != 16'h0)
+        break;
+      core_cycles(100);
+    end
+    core_cycles(random_below(4000));
+    read_register(REG_GRID_COUNT, count_before);
+
+    start_crossings();
+    pulse_axi_reset(round);
+    @(posedge axi_aclk);
+    fork
+      expect_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "in the first cycle after the register reset");
+      configure(1);
+    join
+    expect_first_transfer(FIRST_READ, AXI_FIRST_EDGE, "CONFIG read in the first cycle after the register reset");
+    expect_first_transfer(FIRST_WRITE, AXI_FIRST_EDGE, "CONFIG write in the first cycle after the register reset");
+    expect_crossing_read(1'b0, "register reset");
+
+    read_register(REG_ITER_CYCLES, meter);
+    read_register(REG_GRID_COUNT, count_after);
+    if (count_after == count_before) begin
+      if (meter[15:0] != 16'h0)
+        fail($sformatf("ITER_CYCLES is %0d after a METER_CLEAR taken before the register reset", meter[15:0]));
+      cleared++;
+    end
+    note($sformatf("round %0d: register reset %0d half cycles after the transfers, read and write taken at core edges %0d and %0d%s",
+                   round, round, first_edge[FIRST_READ], first_edge[FIRST_WRITE],
+                   (count_after == count_before) ? string'("") : string'(", a grid ended before ITER_CYCLES was read")));
+  end
+  if (cleared == 0)
+    fail("a grid ended in every round, so no METER_CLEAR across a register reset was checked");
+
+  // The next grid to end after the last reset
+  sweep_traffic = 1'b0;
+  wait_for_grids(int'(count_after) + 1, 2 * grid_cycles(1) + 6000, "grid after the last register reset");
+  read_register(REG_GRID_COUNT, count_after);
+  if (count_after != 32'(rpt_frames) && count_after != 32'(rpt_frames + 1))
+    fail($sformatf("GRID_COUNT is %0d after %0d reports across the register resets", count_after, rpt_frames));
+  note($sformatf("%0d grids across the register resets, METER_CLEAR seen complete in %0d rounds", rpt_frames - reports,
+                 cleared));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -869,18 +1203,19 @@ task automatic pulse_both_resets(input int halves);
       release_axi_reset();
       @(posedge axi_aclk);
       expect_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "in the first cycle after the register reset");
+      expect_first_transfer(FIRST_READ, AXI_FIRST_EDGE, "CONFIG read in the first cycle after both resets");
     end
   join
 endtask
 
 task automatic test_reset_both();
-  localparam int ROUNDS = 8;
+  localparam int ROUNDS = 12;
   longint count;
   string  transfer;
 
   watchdog_cycles = ROUNDS * 7500 + grid_cycles(1) + 12000;
   load_case("single", 1, 1, 8'hFF);
-  power_on_reset();
+  shortest_power_on_reset();
 
   for (int round = 0; round < ROUNDS; round++) begin
     configure(1);
@@ -951,6 +1286,11 @@ task automatic test_reset_both();
       configure(1);
     end
   join
+  expect_first_transfer(FIRST_GRID, CORE_FIRST_EDGE, "first grid beat after both resets");
+  expect_first_transfer(FIRST_FRAME, CORE_FIRST_EDGE, "first frame word after both resets");
+  expect_first_transfer(FIRST_WRITE, AXI_FIRST_EDGE, "CONFIG write in the first cycle after both resets");
+  note($sformatf("grid, frame and CONFIG write taken at core edges %0d, %0d and %0d after their resets rose",
+                 first_edge[FIRST_GRID], first_edge[FIRST_FRAME], first_edge[FIRST_WRITE]));
   wait_for_grids(1, grid_cycles(1) + 6000, "grid after both resets");
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd1, "after the grid following both resets");
   expect_iteration_meter("after the grid following both resets");

@@ -196,7 +196,6 @@ logic [7:0]   held_address        = 8'h0;
 logic [31:0]  held_data           = 32'h0;
 logic [3:0]   held_strobes        = 4'h0;
 int           axi_release_edges   = 0;
-int           core_release_axi    = 0;
 longint       axi_writes_done     = 0;
 longint       axi_reads_accepted  = 0;
 longint       axi_responses       = 0;
@@ -241,23 +240,21 @@ always @(posedge axi_aclk) begin
   bit           read_config;
 
   // Quiet outputs in register reset
-  if (!axi_aresetn || axi_release_edges < 2) begin
+  if (!axi_aresetn || axi_release_edges < RELEASE_EDGES) begin
     if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
       fail($sformatf("AXI output high %s register reset: awready %b wready %b bvalid %b arready %b rvalid %b",
-                     axi_aresetn ? string'("in the first two cycles after") : string'("during"),
+                     axi_aresetn ? string'("in the first four cycles after") : string'("during"),
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
   end
 
-  // Write channels closed in core reset
-  if (!core_rst_n || core_release_axi < 2) begin
+  // Write channels closed in core reset. The readies rise 3 to 5 core
+  // cycles after the core's release, so the check runs to the seventh core
+  // edge after core_rst_n rises.
+  if (!core_rst_n || edges_after(core_rise_cycle) <= RELEASE_EDGES + 3) begin
     if (s_axi_awready || s_axi_wready)
       fail($sformatf("AXI write ready high %s core reset: awready %b wready %b",
-                     core_rst_n ? string'("in the first four core cycles after") : string'("during"), s_axi_awready, s_axi_wready));
+                     core_rst_n ? string'("in the first seven core cycles after") : string'("during"), s_axi_awready, s_axi_wready));
   end
-  if (!core_rst_n)
-    core_release_axi = 0;
-  else if (core_release_axi < 2)
-    core_release_axi++;
 
   if (!axi_aresetn) begin
     axi_release_edges  = 0;
@@ -269,7 +266,7 @@ always @(posedge axi_aclk) begin
     read_stalled       = 1'b0;
     response_stalled   = 1'b0;
   end else begin
-    if (axi_release_edges < 2)
+    if (axi_release_edges < RELEASE_EDGES)
       axi_release_edges++;
 
     // Held responses
