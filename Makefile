@@ -56,7 +56,7 @@ clean:
 # ------------------------------------------------------------------------------
 # Final netlists by default. The top links the partition's netlist into each
 # of its partition instances.
-SCAN_PART_NETLIST ?= build/sft_part/results/asap7/sft_part/base/6_final.v
+SCAN_PART_NETLIST ?= build/sft_part/results/asap7/sft_part/eco/6_final.v
 SCAN_TOP_NETLIST  ?= build/sft_top/results/asap7/sft_top/eco/6_final.v
 
 .PHONY: scan-test scan-test-part scan-test-top scan-test-fault
@@ -135,7 +135,7 @@ port-budgets:
 # placed registers of both levels' final databases, into round_trip.csv. Each
 # timing session needs as much memory as flat timing.
 NOTE_DIR      ?= build/floorplan_note
-NOTE_PART_ODB ?= $(PART_RESULTS)/6_final.odb
+NOTE_PART_ODB ?= $(PART_SIGNED)/6_final.odb
 NOTE_TOP_ODB  ?= $(TOP_SIGNED)/6_final.odb
 
 .PHONY: floorplan-note
@@ -206,7 +206,7 @@ ir-sources: top-floorplan
 # the Python that holds KLayout's module.
 PYTHON_EXE   ?= python3
 PICTURE_DIR  ?= runs
-PICTURE_PART ?= $(PART_RESULTS)/6_final
+PICTURE_PART ?= $(PART_SIGNED)/6_final
 PICTURE_TOP  ?= $(TOP_SIGNED)/6_final
 
 .PHONY: routed-pictures
@@ -224,7 +224,7 @@ routed-pictures:
 # each level's sign-off extraction. Nothing here runs the flow, so a missing
 # input stops the target.
 HANDOFF_DIR          ?= build/handoff
-HANDOFF_PART_FINAL   ?= $(PART_RESULTS)/6_final
+HANDOFF_PART_FINAL   ?= $(PART_SIGNED)/6_final
 HANDOFF_TOP_FINAL    ?= $(TOP_SIGNED)/6_final
 HANDOFF_PART_VIEWS   ?= $(PART_VIEWS)
 HANDOFF_PART_SIGNOFF ?= build/signoff/sft_part
@@ -235,9 +235,9 @@ HANDOFF_THREADS      ?= 2
 # this checkout, as after make signoff. Give the recorded runs when handing
 # off databases built earlier.
 HANDOFF_COMMIT              := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo -modified)
-HANDOFF_PART_RUN            ?= part-final
+HANDOFF_PART_RUN            ?= part-eco
 HANDOFF_PART_COMMIT         ?= $(HANDOFF_COMMIT)
-HANDOFF_TOP_RUN             ?= top-final
+HANDOFF_TOP_RUN             ?= top-eco
 HANDOFF_TOP_COMMIT          ?= $(HANDOFF_COMMIT)
 HANDOFF_PART_SIGNOFF_RUN    ?= signoff-part
 HANDOFF_PART_SIGNOFF_COMMIT ?= $(HANDOFF_COMMIT)
@@ -317,11 +317,11 @@ handoff-fault:
 SIGNOFF_RECORD ?= --record
 
 .PHONY: flow signoff signoff-part signoff-top own-checks
-flow: part-final
+flow: part-eco
 	$(MAKE) part-views
 	$(MAKE) top-eco
 
-signoff-part: part-final
+signoff-part: part-eco
 	$(SIGNOFF) run signoff/sft_part.toml -j $(CHECK_THREADS) $(SIGNOFF_RECORD)
 
 signoff-top: flow

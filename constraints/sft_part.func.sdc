@@ -60,8 +60,11 @@ set_output_delay {*}$outside -min -5  [get_ports bank_rsp_*]
 set_output_delay {*}$outside -max 665 [get_ports lane_req_*]
 set_output_delay {*}$outside -min -15 [get_ports lane_req_*]
 
-# Grid fill and drain
-set_input_delay  {*}$outside -max 715 [get_ports {grid_wr_* grid_rd_en grid_rd_macro grid_rd_addr*}]
+# Grid fill and drain. The inputs' maximum is the top's need measured on T9
+# (653.0 ps after the mean arrival at SS) and 20 ps for the top's ECO; the
+# 715 ps of the first budgets left the partition too little setup at SS to
+# buy the hold that FF needs (S8: +52.4 and -24.3 ps on the same input).
+set_input_delay  {*}$outside -max 675 [get_ports {grid_wr_* grid_rd_en grid_rd_macro grid_rd_addr*}]
 set_input_delay  {*}$outside -min 5   [get_ports {grid_wr_* grid_rd_en grid_rd_macro grid_rd_addr*}]
 set_output_delay {*}$outside -max 725 [get_ports grid_rd_data*]
 set_output_delay {*}$outside -min -5  [get_ports grid_rd_data*]

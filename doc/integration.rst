@@ -65,7 +65,7 @@ sign-off configuration, in ps outside the partition.
    lane_rsp\_\*    in      535    0      crossbar lane register to the lane's port register
    bank_rsp\_\*    out     625    -5     bank read data to the crossbar's return select
    lane_req\_\*    out     665    -15    lane request to the crossbar's forward select
-   grid inputs     in      715    5      write bus and drain address to the bank
+   grid inputs     in      675    5      write bus and drain address to the bank
    grid_rd_data    out     725    -5     bank read data to the drain's gather
    src\_\*         in      635    15     source load write to the lane
    ctl\_\*         in      630    65     iteration control broadcast
@@ -174,8 +174,8 @@ measured figures stand in section 9.
 M6 over each partition is divided into bands of 48 tracks (3.072 um) from the
 partition's lower edge. Tracks 16 to 31 of each band, one track in three, belong to
 the top, and the partition routes and draws its M6 supply pins only in its own 32
-tracks. The partition's abstract carries its real M6 shapes, so the top's bands stay
-open, and each level routes under blockages over the other's tracks (specification,
+tracks. The partition's abstract closes its own tracks on M6 and leaves the top's
+bands and its supply stripes open, and each level routes under blockages over the other's tracks (specification,
 floorplan). The lower row is mirrored (MX) and placed so that its bands land on the
 top's tracks.
 
@@ -195,8 +195,8 @@ is committed.
    ==============  ===========  ===============================================
    GDS             top, part    final routed database; the top with the
                                 partitions merged
-   LEF abstract    top, part    routed database; the partition's from its real
-                                shapes with the top's M6 bands open
+   LEF abstract    top, part    routed database; the partition's with its own
+                                M6 tracks closed and the top's bands open
    Liberty         top, part    routed level with extracted parasitics, one
                                 session for each corner (SS, TT, FF)
    netlist         top, part    final netlist of each level
@@ -209,7 +209,9 @@ The timing views are at SS (0.63 V, 100 C), TT and FF. The kit ships no layout f
 the fakeram macros, so their cells in the GDS are empty and the chip must supply the
 real SRAM layouts. The Liberty views are written from an SDC without a driving cell
 on the clock ports, because that cell would otherwise be counted into every arc
-(about 25 ps in ASAP7).
+(about 25 ps in ASAP7). Their constraints are scalars taken at a sharp edge, so each
+data input of the partition carries a max_transition of 320 ps, the limit of the
+cells behind it, which the chip must keep at the partition's pins.
 
 7 Floorplan
 ===========

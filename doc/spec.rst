@@ -520,8 +520,13 @@ Partitions route signals on M2 to M6. M6 over a partition is divided into bands 
 tracks (3.072 um), of which 16 (1.024 um) belong to the top. The partition's M6 track
 grid holds only its own 32 tracks of each band, where it draws its M6 straps, and
 routing blockages over the top's tracks keep its routes off them during routing and
-are removed afterwards. Its abstract covers M1 to M5 whole and carries its real M6
-shapes, so the top's bands stay open.
+are removed afterwards. Its abstract covers M1 to M5 whole, and on M6 it closes the
+partition's own 32 tracks of every band over the whole width, except for the supply
+stripes and 0.072 um around them, so the top's bands stay open. The abstract
+therefore depends on the outline, the bands and the power grid only. Until P15 it
+carried the real M6 wires, and every new route of the partition changed it, so the
+top signed off with a later route than it was routed on failed sign-off's
+comparison of the two (S9).
 
 The top routes signals on M2 to M7, and M8 and M9 carry its power grid only. Over
 each partition the top places blockages on the partition's 32 tracks of every band,
@@ -570,7 +575,7 @@ common path pessimism is credited. The budgets are listed below, in ps.
    lane_rsp_*                    in      535    0      u_xbar return register to u_part0
    bank_rsp_*                    out     625    -5     u_part0 through the 8:1 select to u_xbar
    lane_req_*                    out     665    -15    u_part7 through the 8:1 select to u_xbar
-   grid_wr_*, grid_rd_en,        in      715    5      u_write_bus to u_part6
+   grid_wr_*, grid_rd_en,        in      675    5      u_write_bus to u_part3 (T9)
    grid_rd_macro, grid_rd_addr
    grid_rd_data                  out     725    -5     u_part4 through the drain OR chain to u_drain
    src_*                         in      635    15     u_write_bus to u_part3
@@ -639,6 +644,40 @@ and ctl_slot[8] of u_part3 and u_part7, which miss by up to 32.1 ps flat and mee
 their budget by 33.6 ps or more. A delay budget does not carry the slew of the top's
 broadcast control nets, which is the likely cause. The rebuilt top must deliver every
 partition pin within these budgets, and make port-budgets measures it.
+
+The maximum of the grid inputs is taken from the rebuilt top instead. Against it the
+partition could not buy the hold that FF needs without losing setup at SS: in S8
+the input grid_wr_data[52] had +52.4 ps of setup at SS and -24.3 ps of hold at FF,
+and a delay buffer costs about 2.2 times as much at SS as it gains at FF. T9 needs
+978.9 ps from the partition's clock pin at SS (u_write_bus to u_part3), which is
+653.0 ps after the partition's mean arrival of 325.9 ps (S8). With 20 ps for the
+top's ECO the maximum is 675 ps. The same reading of T9 at FF gives the grid inputs
+199.7 ps, 6.7 ps after the mean arrival of 193.0 ps, so their minimum stays 5 ps.
+The other budgets stay as derived from T5. The table below gives each against what
+T9 needs (make port-budgets on S9 with the views of P15), in ps after the mean
+arrival: the need at SS less 325.9 ps for an input and plus 325.9 ps for an output,
+and at FF less 193.0 ps for an input. The minimums of the outputs are not compared
+here.
+
+.. table::
+
+   ==============  ======  =====  ==========  =====  ==========  ==============================
+   Ports           Way     Max    T9 at SS    Min    T9 at FF    Against T9
+   ==============  ======  =====  ==========  =====  ==========  ==============================
+   bank_req_*      in      560    537.6       5      -6.7        minimum 11.7 ps early
+   lane_rsp_*      in      535    457.0       0      10.6        met
+   grid inputs     in      675    653.0       5      6.7         met
+   src_*           in      635    650.2       15     18.3        maximum 15.2 ps late
+   ctl_*           in      630    680.9       65     14.9        both missed by 50 ps
+   bank_rsp_*      out     625    644.8       -5     -           maximum 19.8 ps short
+   lane_req_*      out     665    636.5       -15    -           met
+   grid_rd_data    out     725    593.2       -5     -           met
+   sts_*           out     425    381.0       -55    -           met
+   ==============  ======  =====  ==========  =====  ==========  ==============================
+
+Where T9 misses a budget, the partition's own slack beyond it decides, and flat
+timing is the judge (X2 misses only the control inputs, by 60.2 ps at SS, on the slow
+edges of the broadcast control nets).
 
 The constraints give each budget as sign-off judges it. The partition's flow
 constraints take each input's lowest minimum of the two modes less 20 ps and each

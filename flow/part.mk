@@ -10,6 +10,8 @@ PART_STAMPS  := $(PART_WORK)/stamps
 PART_RESULTS := $(PART_WORK)/results/asap7/sft_part/base
 PART_REPORTS := $(PART_WORK)/reports/asap7/sft_part/base
 PART_LOGS    := $(PART_WORK)/logs/asap7/sft_part/base
+# The signed-off partition is the routed database after its ECO stage.
+PART_SIGNED  := $(PART_WORK)/results/asap7/sft_part/eco
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 # DFFHQx4 has no scan twin.
@@ -122,24 +124,26 @@ $(PART_ECO_STAMP): $(if $(wildcard $(PART_ECO_RESULTS)/6_final.gds),,part-missin
 
 # Partition views for the top, one corner a session. With several corners
 # loaded, the fast view would take the slow corner's clock-to-output and hide
-# hold misses at the top. SFT_VIEW_SOURCE = 4_cts gives early views.
+# hold misses at the top. The final views come from the signed-off database
+# after the ECO; SFT_VIEW_SOURCE = 4_cts gives early views.
 PART_VIEWS       := $(PART_WORK)/views
 SFT_VIEW_SOURCE  ?= 6_final
+PART_VIEW_VARIANT = $(if $(filter 6_final,$(SFT_VIEW_SOURCE)),eco,base)
 PART_VIEW_INPUTS := $(PART_ROOT)/flow/sft_part/views.tcl $(PART_ROOT)/constraints/sft_part.views.sdc \
                     $(PART_ROOT)/flow/sft_part/abstract_m6.tcl
-PART_VIEW_RUN     = $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/sft_part/views.tcl \
+PART_VIEW_RUN     = $(PART_ORFS) FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIPT=$(PART_ROOT)/flow/sft_part/views.tcl \
                     SFT_VIEW_SOURCE=$(SFT_VIEW_SOURCE) SFT_VIEW_DIR=$(PART_VIEWS).new \
                     SFT_VIEW_SDC=$(PART_ROOT)/constraints/sft_part.views.sdc NUM_CORES=4
 
 .PHONY: part-views
-part-views: $(if $(filter 6_final,$(SFT_VIEW_SOURCE)),$(PART_FINAL_STAMP),$(PART_CTS_STAMP))
+part-views: $(if $(filter 6_final,$(SFT_VIEW_SOURCE)),$(PART_ECO_STAMP),$(PART_CTS_STAMP))
 	rm -rf $(PART_VIEWS).new && mkdir -p $(PART_VIEWS).new
 	$(PART_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow
 	$(PART_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast
 	$(PART_VIEW_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  RUN_LOG_NAME_STEM=7_views_typical
 	tclsh $(PART_ROOT)/flow/sft_part/abstract_m6.tcl $(PART_VIEWS).new/sft_part_bloated.lef \
-	  $(PART_VIEWS).new/sft_part_plain.lef $(PART_VIEWS).new/sft_part.lef
+	  $(PART_VIEWS).new/sft_part.lef
 	echo $(SFT_VIEW_SOURCE) > $(PART_VIEWS).new/source.txt
 	rm -rf $(PART_VIEWS) && mv $(PART_VIEWS).new $(PART_VIEWS)
 
@@ -192,8 +196,8 @@ part-ci: part-report part-check part-early
 # be given on the command line. The fault run plants a fault for each item
 # below and requires the item to pass on the clean inputs and fail on the
 # faulty copy.
-PART_FINAL_ODB     ?= $(PART_RESULTS)/6_final.odb
-PART_FINAL_DEF     ?= $(PART_RESULTS)/6_final.def
+PART_FINAL_ODB     ?= $(PART_SIGNED)/6_final.odb
+PART_FINAL_DEF     ?= $(PART_SIGNED)/6_final.def
 PART_LAYOUT_LEF    ?= $(TOP_PART_LEF)
 PART_LAYOUT_WORK   ?= $(PART_WORK)/layout_check
 PART_LAYOUT_FAULTS := m6_bands m6_own_tracks routing_layers slvt_share scan_chain macro_orient macro_pins \
@@ -203,10 +207,10 @@ part_layout_check = cd $(PART_ROOT) && CHECK_ODB=$(1) CHECK_DEF=$(2) CHECK_LEF=$
                     openroad -exit -no_init -no_splash -threads 2 scripts/check_part_layout.tcl
 
 .PHONY: part-layout-check part-layout-fault
-part-layout-check: $(PART_FINAL_STAMP)
+part-layout-check: $(PART_ECO_STAMP)
 	$(call part_layout_check,$(PART_FINAL_ODB),$(PART_FINAL_DEF),$(PART_LAYOUT_LEF))
 
-part-layout-fault: $(PART_FINAL_STAMP)
+part-layout-fault: $(PART_ECO_STAMP)
 	mkdir -p $(PART_LAYOUT_WORK)
 	cd $(PART_ROOT) && CHECK_ODB=$(PART_FINAL_ODB) CHECK_LEF=$(PART_LAYOUT_LEF) \
 	  FAULT_ODB=$(PART_LAYOUT_WORK)/fault.odb FAULT_DEF=$(PART_LAYOUT_WORK)/fault.def \

@@ -11,7 +11,7 @@ design  = "designs/sft_part.json"
 # ------------------------------------------------------------------------------
 [vars]
 work    = "build/sft_part"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/sft_part/base/1_2_yosys.v"
@@ -70,7 +70,7 @@ output_ns  = [-0.015, 0.665]
 [[timing.port]]
 name       = ["grid_*"]
 modes      = ["func", "shift"]
-input_ns   = [0.005, 0.715]
+input_ns   = [0.005, 0.675]
 output_ns  = [-0.005, 0.725]
 
 [[timing.port]]

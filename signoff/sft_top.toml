@@ -41,7 +41,7 @@ sdc  = ["constraints/sft_top.shift.sdc"]
 [[macro]]
 name = "sft_part"
 lef  = "build/sft_part/views/sft_part.lef"
-gds  = "build/sft_part/results/asap7/sft_part/base/6_final.gds"
+gds  = "build/sft_part/results/asap7/sft_part/eco/6_final.gds"
 lib  = { slow = "build/sft_part/views/sft_part_slow.lib", typical = "build/sft_part/views/sft_part_typical.lib", fast = "build/sft_part/views/sft_part_fast.lib" }
 
 [[macro]]

@@ -1,16 +1,25 @@
 # ============================================================================
 # abstract_m6.tcl
-# Partition abstract with its real M6 shapes
+# Partition abstract with the partition's own M6 tracks closed
 # ============================================================================
 
-# Usage: tclsh abstract_m6.tcl BLOATED.lef PLAIN.lef OUTPUT.lef
+# Usage: tclsh abstract_m6.tcl BLOATED.lef OUTPUT.lef
 #
 # write_abstract_lef -bloat_occupied_layers covers each occupied layer whole,
-# the top's M6 bands included. M1 to M5 stay covered, and M6 takes the
-# obstructions of the plain abstract, which are the partition's real M6
-# shapes, so the top sees its own 16 of every 48 tracks open.
+# the top's M6 bands included. M1 to M5 stay covered. On M6 the partition's
+# own 32 tracks of every band of 48 are closed over the whole width, and the
+# top's 16 stay open, as the specification divides them (floorplan, M6
+# ownership). The supply stripes, the partition's M6 pins, stay open with
+# the wide-metal spacing around them, for the top's vias onto them.
+#
+# The abstract therefore follows from the outline, the bands and the power
+# grid alone, not from where the partition's router put its wires, and a
+# timing ECO that routes the partition again leaves it as it was. With the
+# real M6 shapes (P10 to P15) every new partition route changed the
+# abstract, and the top routed on an earlier one failed sign-off's
+# comparison of the two (S9).
 
-lassign $argv bloated plain target
+lassign $argv bloated target
 
 proc obstructions {path} {
   set input [open $path]
@@ -35,11 +44,10 @@ proc layer_rects {lines first last layer_name} {
   return $rects
 }
 
-# The plain abstract merges neighbouring shapes, and a merged rectangle can
-# span a top band or read as wide metal, which takes a wider spacing than the
-# narrow wires that it stands for. The M6 obstructions therefore carry the
-# minimum width as their design rule width. Each real M6 rectangle is cut back to the partition's own
-# tracks: tracks 16 to 31 of every band of 48 (0.064 um pitch, first track at
+# A wide obstruction takes a wider spacing than the narrow wires that it
+# stands for, so the M6 obstructions carry the minimum width as their design
+# rule width. The covered M6 is cut back to the partition's own tracks:
+# tracks 16 to 31 of every band of 48 (0.064 um pitch, first track at
 # 0.016 um) and the space up to the edges of wires on tracks 15 and 32 stay
 # open.
 proc cut_bands {line} {
@@ -66,15 +74,73 @@ proc cut_bands {line} {
   return $pieces
 }
 
-lassign [obstructions $bloated] bloated_lines bloated_start bloated_end
-lassign [obstructions $plain] plain_lines plain_start plain_end
-set real_m6 {}
-foreach line [layer_rects $plain_lines $plain_start $plain_end M6] {
-  lappend real_m6 {*}[cut_bands $line]
+# Supply stripes of the partition's M6 pins, from the PIN sections
+proc supply_rects {lines} {
+  set rects {}
+  set in_pin 0
+  set supply 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line]} { set in_pin 1; set supply 0; set layer ""; continue }
+    if {$in_pin && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} { set supply 1 }
+    if {$in_pin && [regexp {^\s*END\s+\S+} $line]} { set in_pin 0; continue }
+    if {$in_pin} { regexp {^\s*LAYER\s+([^ ;]+)} $line -> layer }
+    if {$in_pin && $supply && $layer eq "M6" &&
+        [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $rects
 }
-if {![llength [layer_rects $bloated_lines $bloated_start $bloated_end M6]]} {
+
+# The parts of rectangle a outside rectangle b, as up to four rectangles
+proc subtract {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} { return [list $a] }
+  set parts {}
+  if {$by0 > $ay0} { lappend parts [list $ax0 $ay0 $ax1 $by0] }
+  if {$by1 < $ay1} { lappend parts [list $ax0 $by1 $ax1 $ay1] }
+  set y0 [expr {max($ay0, $by0)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$bx0 > $ax0} { lappend parts [list $ax0 $y0 $bx0 $y1] }
+  if {$bx1 < $ax1} { lappend parts [list $bx1 $y0 $ax1 $y1] }
+  return $parts
+}
+
+lassign [obstructions $bloated] bloated_lines bloated_start bloated_end
+set covered [layer_rects $bloated_lines $bloated_start $bloated_end M6]
+if {![llength $covered]} {
   puts stderr "abstract_m6: $bloated has no M6 obstruction to replace"
   exit 1
+}
+set stripes [supply_rects $bloated_lines]
+if {![llength $stripes]} {
+  puts stderr "abstract_m6: $bloated has no M6 supply pin"
+  exit 1
+}
+
+# Wide-metal spacing of M6 (technology LEF, widths above 0.033 um)
+set gap 0.072
+set pieces {}
+foreach line $covered {
+  foreach cut [cut_bands $line] {
+    regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $cut -> x0 y0 x1 y1
+    lappend pieces [list $x0 $y0 $x1 $y1]
+  }
+}
+foreach stripe $stripes {
+  lassign $stripe x0 y0 x1 y1
+  set keepout [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+  set next {}
+  foreach piece $pieces { lappend next {*}[subtract $piece $keepout] }
+  set pieces $next
+}
+set own_m6 {}
+foreach piece [lsort -real -index 1 $pieces] {
+  lassign $piece x0 y0 x1 y1
+  if {$x1 - $x0 < 0.001 || $y1 - $y0 < 0.001} continue
+  lappend own_m6 [format "        RECT %.4f %.4f %.4f %.4f ;" $x0 $y0 $x1 $y1]
 }
 
 # Rebuild the OBS section with the bloated layers other than M6
@@ -89,10 +155,8 @@ foreach line [lrange $bloated_lines [expr {$bloated_start + 1}] [expr {$bloated_
   }
   if {$layer ne "M6"} { puts $output $line }
 }
-if {[llength $real_m6]} {
-  puts $output "      LAYER M6 DESIGNRULEWIDTH 0.032 ;"
-  puts $output [join $real_m6 "\n"]
-}
+puts $output "      LAYER M6 DESIGNRULEWIDTH 0.032 ;"
+puts $output [join $own_m6 "\n"]
 puts -nonewline $output [join [lrange $bloated_lines $bloated_end end] "\n"]
 close $output
-puts "abstract_m6: [llength $real_m6] real M6 obstructions in $target"
+puts "abstract_m6: [llength $own_m6] M6 obstructions over the partition's own tracks, [llength $stripes] supply stripes open, in $target"

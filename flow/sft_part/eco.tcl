@@ -34,21 +34,35 @@ proc m6_shapes {nets} {
 set m6_before [m6_shapes [$block getNets]]
 
 # ----------------------------------------------------------------------------
-# Parasitics and constraints
+# Global route, parasitics and constraints
 # ----------------------------------------------------------------------------
-# ASAP7 has one extraction rule set, so each corner reads the final SPEF,
-# each by its own read_spef -corner as sign-off does.
+# A global route of the whole partition first, with the flow's blockages and
+# adjustments. An incremental route from the database alone sees none of
+# the wires already there, and its guides led the new nets into shorts.
+remove_fillers
+source $::env(SFT_ROOT)/flow/sft_part/pre_grt.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+
+# The routed nets take the final SPEF, each corner by its own read_spef
+# -corner as sign-off does (ASAP7 has one extraction rule set). The estimate
+# from the global route comes first and stands only for nets that the repair
+# makes or changes: without it E3 repaired on wire load models (EST-0027),
+# and its hold repair stopped at -17.8 ps (RSZ-0064).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source.spef
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The port budgets count from the mean arrival on the built tree.
 set ::clock_tree_built 1
 # Here the reference register is the one that sign-off picks on the same
-# parasitics, so the port margins of the flow's constraints shrink to 3 ps.
-set ::env(SFT_PORT_HOLD_MARGIN)  3
-set ::env(SFT_PORT_SETUP_MARGIN) 3
+# parasitics, so the port margins of the flow's constraints shrink to 2 ps.
+# With 3 ps and a hold margin of 6 ps, E5 asked a grid input for 9 ps of hold
+# at FF, which it could buy only with more setup at SS than it had (+36.0 and
+# -6.4 ps on grid_rd_addr[1] in P16, at 2.2 ps at SS for each ps at FF).
+set ::env(SFT_PORT_HOLD_MARGIN)  2
+set ::env(SFT_PORT_SETUP_MARGIN) 2
 source $::env(SFT_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
@@ -67,12 +81,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# A global route of the whole partition first, with the flow's blockages and
-# adjustments. An incremental route from the database alone sees none of
-# the wires already there, and its guides led the new nets into shorts.
-remove_fillers
-source $::env(SFT_ROOT)/flow/sft_part/pre_grt.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 
 # Slew first: S8 read one scan input at 0.333 ns against 0.32 ns.
@@ -82,8 +90,43 @@ repair_design -slew_margin 5
 # worst output worse than this session.
 repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 8 -verbose
 
-# Hold by delay buffers on the port register inputs
-repair_timing -hold -hold_margin 6 -verbose
+# Hold by delay buffers on the port register inputs, in ps. The buffers are
+# SLVT, which gives 10 ps at FF for 17 ps at SS, where RVT gives 13 ps for
+# 27 ps, and the resizer's RVT buffers left E5 at -4.5 ps. A pin is buffered
+# again only while its setup slack keeps setup_keep, one such buffer at SS
+# and 2 ps more.
+set hold_margin 2
+set setup_keep  20
+set hold_cell   BUFx2_ASAP7_75t_SL
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# The repair can leave endpoints short (RSZ-0064). Each is given one buffer
+# ahead of its pin in a round, beside the pin, while its setup slack keeps
+# the margin, for at most six rounds.
+set mended 0
+for {set round 0} {$round < 6} {incr round} {
+  set short [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} continue
+    dict set short [get_full_name $end] $end
+  }
+  if {![dict size $short]} break
+  set round_mended 0
+  dict for {name end} $short {
+    set setup [get_property $end slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_keep} continue
+    lassign [[[sta::sta_to_db_pin $end] getInst] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $end \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_${round}_$mended -net_name eco_hold_net_${round}_$mended
+    incr mended
+    incr round_mended
+  }
+  utl::info FLW 989 "hold round $round: [dict size $short] endpoints short, $round_mended buffered"
+  if {!$round_mended} break
+}
+utl::info FLW 990 "$mended hold buffers placed by pin"
 
 report_worst_slack -max
 report_worst_slack -min
@@ -141,14 +184,16 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Every signal net is routed again on the guides. In E2 only the 161 nets of
+# Every data net is routed again on the guides. In E2 only the 161 nets of
 # the ECO were, and new buffers in the port band left their neighbours' wires
 # in conflict: 1,250 violations after the first round and 263 after the
 # second, where later rounds had stopped on a pin without an access point
 # (DRT-1231).
 set rerouted 0
+# The clock nets keep their wires, so that the tree and with it sign-off's
+# reference register stay as they are.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
