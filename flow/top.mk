@@ -32,7 +32,7 @@ TOP_PART_LEF  := $(TOP_PART_DIR)/sft_part.lef
 TOP_PART_SLOW := $(TOP_PART_DIR)/sft_part_slow.lib
 TOP_PART_FAST := $(TOP_PART_DIR)/sft_part_fast.lib
 
-PART_GDS ?= $(TOP_ROOT)/build/sft_part/results/asap7/sft_part/base/6_final.gds
+PART_GDS ?= $(TOP_ROOT)/build/sft_part/results/asap7/sft_part/eco/6_final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
@@ -155,27 +155,35 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 # ------------------------------------------------------------------------------
 # Slew, capacitance, fanout, clock leaves and hold at SS, TT and FF on the
 # final database, as the variant eco, then the final report and the GDS of
-# that variant. TOP_ECO_SOURCE names another routed database and its .sdc
+# that variant. TOP_ECO_SOURCE names another routed database and its .def, .sdc
 # and .spef, without the suffix.
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(TOP_ROOT)/flow/sft_top/eco.tcl $(TOP_ROOT)/flow/sft_top/fastroute.tcl
+TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
 
 $(eval $(call top_hash,eco,$(TOP_ECO_INPUTS),$(call top_section,Eco) $(TOP_ECO_SOURCE)))
 
-.PHONY: top-eco top-eco-only
+.PHONY: top-eco top-eco-only top-eco-finish
 top-eco: $(TOP_STAMPS)/eco.done
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/final.done
 	$(MAKE) --no-print-directory top-eco-only
-	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory top-eco-finish
 	touch $@
 
-# The ECO step alone, on any routed database, without the flow's stamps
+# The ECO step alone, on any routed database, without the flow's stamps. It
+# first reads that database's DEF with the current partition abstract.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/sft_top/$(TOP_ECO_VARIANT)
 top-eco-only:
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/remaster.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
+	  RUN_LOG_NAME_STEM=6_eco_remaster
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
-	  RUN_LOG_NAME_STEM=6_eco
+	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb RUN_LOG_NAME_STEM=6_eco
+
+# The final report, parasitics and merged GDS of the ECO's database
+top-eco-finish:
+	$(TOP_ECO_ORFS) do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Checks

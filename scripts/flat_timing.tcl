@@ -373,6 +373,44 @@ foreach level $level_names {
 }
 close $handle
 
+# Worst path through each partition interface, for the budgets table of the
+# integration notes. Pins are taken on every partition, by the patterns of
+# port_budgets.tcl.
+set interfaces {
+  bank_req {bank_req_*} bank_rsp {bank_rsp_*} lane_req {lane_req_*} lane_rsp {lane_rsp_*}
+  grid_in {grid_wr_* grid_rd_en grid_rd_macro grid_rd_addr*} grid_out {grid_rd_data*}
+  src {src_*} ctl {ctl_*} sts {sts_*}
+}
+set handle [open [file join $out_dir crossings.txt] w]
+puts $handle [format "%-9s %10s %10s   %s" interface setup_ps hold_ps "worst setup path"]
+foreach {interface patterns} $interfaces {
+  set pins {}
+  foreach instance $partitions {
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $instance/$pattern]
+    }
+  }
+  if {![llength $pins]} {
+    fail "no partition pin of the interface $interface"
+  }
+  set row [list $interface]
+  set worst_path -
+  foreach side {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend row -
+      continue
+    }
+    set end [lindex $ends 0]
+    lappend row [format %.1f [picoseconds [$end slack]]]
+    if {$side eq "max"} {
+      set worst_path "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    }
+  }
+  puts $handle [format "%-9s %10s %10s   %s" {*}$row $worst_path]
+}
+close $handle
+
 # Run time and peak memory of this session
 set seconds [expr {round(([clock milliseconds] - $start_time) / 1000.0)}]
 set peak_gb ?

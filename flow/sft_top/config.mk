@@ -175,3 +175,9 @@ export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_SETUP_MARGIN = 5
 # and slew with this margin in percent of the limit
 export TOP_ECO_SLEW_MARGIN = 20
+# A clock leaf gets a buffer beside its register clock pins whose slowest
+# edge over the loaded corners is above this, in ps. Sign-off's limit is 60 ps
+# at TT; the clock edges of S9 differed by 3% at most between SS and TT.
+export TOP_ECO_CLOCK_SLEW = 55
+# The ECO's detailed route stops after this many rounds
+export TOP_ECO_ROUTE_ITERATIONS = 24

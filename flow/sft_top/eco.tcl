@@ -7,7 +7,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(SFT_ECO_SOURCE)
-read_db $source.odb
+# The database on the partition's current abstract (remaster.tcl), with the
+# routed database's parasitics and constraints
+read_db $::env(SFT_ECO_ODB)
 set block [ord::get_db_block]
 
 # Layer, shape count and length of every wire, so that the nets that the
@@ -43,24 +45,6 @@ proc nets_on {layer} {
   return $count
 }
 
-# ------------------------------------------------------------------------------
-# Parasitics and constraints
-# ------------------------------------------------------------------------------
-# ASAP7 has one extraction rule set, so each corner reads the final SPEF,
-# each by its own read_spef -corner as sign-off does.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source.spef
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-set_dont_use $::env(DONT_USE_CELLS)
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -80,6 +64,29 @@ source [file join [file dirname [info script]] fastroute.tcl]
 set_routing_layers -clock M4-M8
 global_route -allow_congestion -congestion_iterations 15 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------------------
+# The routed nets take the final SPEF, each corner by its own read_spef
+# -corner as sign-off does (ASAP7 has one extraction rule set). The placement
+# estimate comes first and stands only for the nets that the repair makes or
+# changes; without it the ECO of T9 repaired them on wire load models
+# (EST-0027). The global route above leaves the routed top's nets as they are
+# and gives no estimate (EST-0005).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source.spef
+}
+
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -90,11 +97,78 @@ global_route -start_incremental
 # The slew margin is the ECO's own: S9 read 128 crossbar pins at up to 0.379 ns
 # against 0.32 ns at SS after a repair without one.
 set ::env(SLEW_MARGIN) $::env(TOP_ECO_SLEW_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_clock_nets
+
+# Clock leaves with slow edges at their far sinks. S9 read up to 167.8 ps at
+# TT against 60 ps on 28 register clock pins: four AXI read data registers at
+# the die's south edge (two on a leaf whose buffer stands 122 um north of
+# them) and fill registers of the ingest. Every register clock pin whose
+# slowest edge over the loaded corners is above TOP_ECO_CLOCK_SLEW is
+# grouped with its leaf's other slow pins within 20 um, and each group gets a clock buffer at its
+# centre, which also takes the leaf's other pins within 10 um of the group.
+proc leaf_groups {pins reach} {
+  set groups {}
+  foreach pin $pins {
+    lassign $pin name x y
+    set joined {}
+    set merged [list $pin]
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <= $reach} { set near 1; break }
+      }
+      if {$near} { lappend merged {*}$group } else { lappend joined $group }
+    }
+    set groups [linsert $joined end $merged]
+  }
+  return $groups
+}
+set clock_cell BUFx12_ASAP7_75t_L
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $::env(TOP_ECO_CLOCK_SLEW)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend slow_leaves [[$iterm getNet] getName] [list [get_full_name $pin] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+set leaf_buffers 0
+dict for {net_name slow} $slow_leaves {
+  set net [$block findNet $net_name]
+  foreach group [leaf_groups $slow 20] {
+    set names [lmap member $group { lindex $member 0 }]
+    set xs [lmap member $group { lindex $member 1 }]
+    set ys [lmap member $group { lindex $member 2 }]
+    set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set x [expr {$x / 1000.0}]; set y [expr {$y / 1000.0}]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$name in $names || ($x >= $x0 - 10 && $x <= $x1 + 10 && $y >= $y0 - 10 && $y <= $y1 + 10)} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    insert_buffer -buffer_cell $clock_cell -load_pins $loads -location [list $cx $cy] \
+      -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers
+    [$block findNet eco_clock_net_$leaf_buffers] setSigType CLOCK
+    utl::info FLW 993 "leaf $net_name: [llength $group] slow of [llength $loads] clock pins behind eco_clock_$leaf_buffers at ([format %.1f $cx], [format %.1f $cy])"
+    incr leaf_buffers
+  }
+}
+utl::info FLW 994 "$leaf_buffers clock buffers on [dict size $slow_leaves] slow leaves"
 # Setup first, since the hold buffers then see the final launch and capture
 # cells. T9 left its global route's repair at -38.7 ps on the source load.
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+# Removing a buffer here stopped the repair (GRT-0703), since the global
+# route holds no route for the routed top's nets.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 
 report_worst_slack -max
@@ -152,7 +226,7 @@ foreach net $changed {
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 check_placement
