@@ -41,6 +41,16 @@ name  = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+# The top never sends what its report buffer copies during a reset, so only
+# the partition's own ports show the status that a reset leaves.
+[[extra_bench]]
+top      = "sft_part_tb"
+files    = ["tb/sft_part_tb.sv"]
+plusargs = ["+test=status_reset +seed=1", "+test=status_reset +seed=2"]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # Budgets against the mean clock arrival at the partition's registers. The
