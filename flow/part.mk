@@ -107,20 +107,36 @@ $(PART_FINAL_STAMP): $(if $(wildcard $(PART_RESULTS)/6_final.gds),,part-missing)
 	touch $@
 
 # Timing ECO on the final database, as the variant eco. The repair reads all
-# three sign-off corners, and the finish and GDS steps of ORFS follow it.
+# three sign-off corners, and the finish step of ORFS extracts its result.
+# The setup trim then reads that extraction one corner a session, as sign-off
+# does, and swaps cells to SLVT in place (trim.tcl); the finish and GDS steps
+# follow it.
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/sft_part/eco
-PART_ECO_INPUTS  := $(PART_ROOT)/flow/sft_part/eco.tcl
+PART_ECO_INPUTS  := $(addprefix $(PART_ROOT)/flow/sft_part/,eco.tcl trim.tcl)
 PART_ECO_STAMP   := $(PART_STAMPS)/eco-$(call part_hash,$(PART_ECO_INPUTS),Finish,$(PART_FINAL_STAMP))
 PART_ECO_ORFS     = $(PART_ORFS) FLOW_VARIANT=eco NUM_CORES=6
+PART_TRIM_RUN     = $(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/sft_part/trim.tcl
 
-.PHONY: part-eco
+.PHONY: part-eco part-trim
 part-eco: $(PART_ECO_STAMP)
 $(PART_ECO_STAMP): $(if $(wildcard $(PART_ECO_RESULTS)/6_final.gds),,part-missing) | $(PART_FINAL_STAMP)
 	rm -f $(PART_STAMPS)/eco-*
 	$(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/sft_part/eco.tcl SFT_ECO_SOURCE=$(PART_RESULTS)/6_final \
 	  CORNERS='slow typical fast' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' RUN_LOG_NAME_STEM=6_eco
+	$(PART_ECO_ORFS) do-6_report
+	$(MAKE) --no-print-directory part-trim
 	$(PART_ECO_ORFS) do-6_report do-gds
 	touch $@
+
+# The trim's steps alone, on the extracted ECO database
+part-trim:
+	rm -f $(PART_ECO_RESULTS)/trim_swaps.txt
+	$(PART_TRIM_RUN) SFT_TRIM_STEP=setup CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setup
+	$(PART_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=6_trim_hold_fast
+	$(PART_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  RUN_LOG_NAME_STEM=6_trim_hold_typical
+	$(PART_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=slow RUN_LOG_NAME_STEM=6_trim_hold_slow
+	$(PART_TRIM_RUN) SFT_TRIM_STEP=apply RUN_LOG_NAME_STEM=6_trim_apply
 
 # Partition views for the top, one corner a session. With several corners
 # loaded, the fast view would take the slow corner's clock-to-output and hide
