@@ -109,13 +109,14 @@ $(PART_FINAL_STAMP): $(if $(wildcard $(PART_RESULTS)/6_final.gds),,part-missing)
 # Timing ECO on the final database, as the variant eco. The repair reads all
 # three sign-off corners, and the finish step of ORFS extracts its result.
 # The setup trim then reads that extraction one corner a session, as sign-off
-# does, and swaps cells to SLVT in place (trim.tcl); the finish and GDS steps
-# follow it.
+# does, and swaps cells to SLVT in place (flow/common/trim.tcl); the finish
+# and GDS steps follow it.
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/sft_part/eco
-PART_ECO_INPUTS  := $(addprefix $(PART_ROOT)/flow/sft_part/,eco.tcl trim.tcl)
+PART_ECO_INPUTS  := $(PART_ROOT)/flow/sft_part/eco.tcl $(PART_ROOT)/flow/common/trim.tcl
 PART_ECO_STAMP   := $(PART_STAMPS)/eco-$(call part_hash,$(PART_ECO_INPUTS),Finish,$(PART_FINAL_STAMP))
 PART_ECO_ORFS     = $(PART_ORFS) FLOW_VARIANT=eco NUM_CORES=6
-PART_TRIM_RUN     = $(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/sft_part/trim.tcl
+PART_TRIM_RUN     = $(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/trim.tcl \
+                    SFT_TRIM_SDC=$(PART_ROOT)/constraints/sft_part.func.sdc
 
 .PHONY: part-eco part-trim
 part-eco: $(PART_ECO_STAMP)
@@ -128,7 +129,9 @@ $(PART_ECO_STAMP): $(if $(wildcard $(PART_ECO_RESULTS)/6_final.gds),,part-missin
 	$(PART_ECO_ORFS) do-6_report do-gds
 	touch $@
 
-# The trim's steps alone, on the extracted ECO database
+# The trim's steps alone, on the extracted ECO database. The partition meets
+# its slew limit and hold after the ECO, so it takes the setup step and the
+# hold checks only.
 part-trim:
 	rm -f $(PART_ECO_RESULTS)/trim_swaps.txt
 	$(PART_TRIM_RUN) SFT_TRIM_STEP=setup CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setup

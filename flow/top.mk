@@ -159,7 +159,8 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 # and .spef, without the suffix.
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl)
+TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl) \
+                   $(TOP_ROOT)/flow/common/trim.tcl
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
 
@@ -181,9 +182,27 @@ top-eco-only:
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
 	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb RUN_LOG_NAME_STEM=6_eco
 
-# The final report, parasitics and merged GDS of the ECO's database
+# The final report and parasitics of the ECO's database, the trim's apply
+# step (flow/common/trim.tcl), and the final report and merged GDS of the
+# result. At the top the trim ties the supply pins only. Its timing steps read
+# ORFS's extraction of the top, in which read_spef finds no instance for over
+# a thousand of the top's names (114 with sign-off's divider) and which
+# carries no via resistance; one corner a session they read +2.7 ps of setup
+# at SS and -30.4 ps of hold at FF, and -9.2 and -50.7 ps with sign-off's
+# divider, where sign-off read -25.4 and -0.9 ps (S12). Swaps chosen there
+# would not follow sign-off.
 top-eco-finish:
+	$(TOP_ECO_ORFS) do-6_report
+	$(MAKE) --no-print-directory top-trim
 	$(TOP_ECO_ORFS) do-6_report do-gds
+
+TOP_TRIM_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trim.tcl \
+               SFT_TRIM_SDC=$(TOP_ROOT)/constraints/sft_top.func.sdc
+
+.PHONY: top-trim
+top-trim:
+	rm -f $(TOP_ECO_RESULTS)/trim_swaps.txt
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=apply SFT_TRIM_SUPPLIES=1 RUN_LOG_NAME_STEM=6_trim_apply
 
 # ------------------------------------------------------------------------------
 # Checks
