@@ -132,11 +132,14 @@ port-budgets:
 # Round trip table
 # ------------------------------------------------------------------------------
 # Flat timing in mode func at SS and FF, each leg's worst paths, and the
-# placed registers of both levels' final databases, into round_trip.csv. Each
+# placed registers of both levels' final databases, into round_trip.csv, and
+# each leg's top-level wire by layer from the top's routed DEF, into
+# leg_layers.csv. Each
 # timing session needs as much memory as flat timing.
 NOTE_DIR      ?= build/floorplan_note
 NOTE_PART_ODB ?= $(PART_SIGNED)/6_final.odb
 NOTE_TOP_ODB  ?= $(TOP_SIGNED)/6_final.odb
+NOTE_TOP_DEF  ?= $(TOP_SIGNED)/6_final.def
 
 .PHONY: floorplan-note
 floorplan-note:
@@ -153,6 +156,7 @@ floorplan-note:
 	NOTE_STEP=top NOTE_DIR=$(NOTE_DIR) NOTE_ODB=$(NOTE_TOP_ODB) \
 	  openroad -exit -no_init -no_splash scripts/floorplan_note.tcl > $(NOTE_DIR)/top.log 2>&1 || { tail -5 $(NOTE_DIR)/top.log; exit 1; }
 	grep "^note:" $(NOTE_DIR)/top.log
+	$(PYTHON) scripts/leg_layers.py $(NOTE_DIR)/legs_SS.txt $(NOTE_TOP_DEF) $(NOTE_DIR)/leg_layers.csv
 
 # ------------------------------------------------------------------------------
 # Clock report

@@ -52,33 +52,55 @@ Every input is taken as driven by a BUFx4_ASAP7_75t_R and every output as loadin
 ---------------------
 
 Each partition port is budgeted against the mean clock arrival at the partition's
-registers, which the top's clock tree matches at each corner (specification, port
-budgets). The delays below are those of the partition's constraints and of its
-sign-off configuration, in ps outside the partition.
+registers (at_mean_arrival in its constraints), which the top's clock tree is
+built to match at each corner (specification, port budgets). That arrival is 326.3 ps
+after the partition's clock pin at SS, 241.2 ps at TT and 193.7 ps at FF (S11). The
+delays below are those of constraints/sft_part.func.sdc and of the partition's
+sign-off configuration, in ps outside the partition; mode shift keeps the minimums
+and takes 70% of the 10 ns shift period as every maximum.
+
+The columns T11 give what the routed top of T11 after its ECO needs, from make
+port-budgets on the outputs of S13 with the views of E6T: for an input the data's
+arrival at the pin after that mean arrival, at SS for the maximum and at FF for the
+minimum; for an output the time from the pin to the top's capturing register, setup
+included, at SS. The flat columns give the worst crossing of the interface in flat
+timing X3, setup in mode func at SS and hold at FF, with every partition's netlist
+and extracted parasitics.
 
 .. table::
 
-   ==============  ======  =====  =====  ==================================================
-   Interface       Dir     Max    Min    Top path the budget was derived from
-   ==============  ======  =====  =====  ==================================================
-   bank_req\_\*    in      560    5      crossbar bank register to the bank's port register
-   lane_rsp\_\*    in      535    0      crossbar lane register to the lane's port register
-   bank_rsp\_\*    out     625    -5     bank read data to the crossbar's return select
-   lane_req\_\*    out     665    -15    lane request to the crossbar's forward select
-   grid inputs     in      675    5      write bus and drain address to the bank
-   grid_rd_data    out     725    -5     bank read data to the drain's gather
-   src\_\*         in      635    15     source load write to the lane
-   ctl\_\*         in      630    65     iteration control broadcast
-   sts\_\*         out     425    -55    lane status to the report
-   scan_in         in      535    65     top scan chain (func); 0.7 x 10 ns and -35 in
-                                         mode shift
-   scan_out        out     425    -5     top scan chain (func); 0.7 x 10 ns in mode shift
-   ==============  ======  =====  =====  ==================================================
+   ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
+   Interface       Dir  Max  Min  Top path of the worst pin (T11)                   T11 SS   T11 FF   Flat   Flat
+                                                                                                      setup  hold
+   ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
+   bank_req\_\*    in   560  5    u_xbar forward register to u_part7                485.3    -1.0     124.9  72.4
+   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 506.0    -28.3    84.6   50.5
+   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             647.1    -        52.3   74.7
+   lane_req\_\*    out  665  -15  u_part3 to the u_xbar forward register            607.8    -        106.6  113.7
+   grid inputs     in   675  5    u_write_bus to u_part3                            728.3    -17.9    -14.0  19.9
+   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             589.2    -        182.5  51.6
+   src\_\*         in   635  15   u_write_bus to u_part3                            691.7    -5.6     -5.4   51.6
+   ctl\_\*         in   630  65   u_reset_ctrl to u_part3 (ctl_reset)               687.7    10.4     47.1   32.8
+   sts\_\*         out  425  -55  u_part5 to the u_core_regs trip register          369.4    -        325.2  32.8
+   scan_in         in   535  65   none in mode func                                 -        -        -      -
+   scan_out        out  425  -5   none in mode func                                 -        -        -      -
+   ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
 
-The maxima are the top's data part at SS plus 51.7 ps of clock spread, 20 ps of skew
-and 20 ps of wire margin, the minima the data part at FF less 29.7 and 20 ps, both
-from the top of T5. The slack of each budget's path in flat timing stands in
-section 9, with the run that gave it.
+The budgets were derived from the top of T5 and, for the grid inputs' maximum, from
+T9 (specification, port budgets). T11 misses several of them: the grid, source
+load and control inputs arrive 53 to 58 ps after their maximum at SS, the read data
+outputs need 22 ps more than theirs, and four kinds of input arrive up to 54.6 ps
+before their minimum at FF. The partition's own slack beyond its budgets covers
+every hold crossing (flat hold +19.9 ps or better), and all setup crossings but
+the grid and source load inputs of u_part3 and u_part7 and one of u_part2 (flat
+setup -14.0, -9.1 and -1.7 ps). T11's tree gives the clock pins of u_part2, u_part3,
+u_part6 and u_part7 their early arrival 273.5 to 277.1 ps at SS and that of the other
+four 314.1 to 325.5 ps, a spread of 52.0 ps against the specification's 10 ps, so
+the data into the four earlier partitions has less time. These are open items of
+the top (README).
+
+The top's own ports, the clock latencies and the skew between the partitions'
+clock pins, from the same run, are given in section 3.1.
 
 3 Clocks and resets
 ===================
@@ -106,6 +128,33 @@ cycles without a synchronizer (specification, clocks and resets). The core tree 
 drawn by the top's flow: a trunk up the centre channel, a matched tree to the eight
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
+
+The clock arrivals of the routed top (T11 after its ECO) are listed below in ps
+from the clock port, early and late, for each partition clock pin (make port-budgets
+on S13), and as the mean arrival of the top's registers (flat timing X3, one corner
+a session).
+
+.. table::
+
+   ==========================  ===============  ===============
+   Arrival                     SS               FF
+   ==========================  ===============  ===============
+   u_part0 clock pin           314.1 to 354.8   200.5 to 226.6
+   u_part1 clock pin           325.5 to 367.3   211.5 to 238.7
+   u_part2 clock pin           276.8 to 311.4   183.9 to 206.9
+   u_part3 clock pin           273.5 to 307.7   181.3 to 203.9
+   u_part4 clock pin           314.1 to 354.7   200.4 to 226.5
+   u_part5 clock pin           325.4 to 367.2   211.4 to 238.6
+   u_part6 clock pin           277.1 to 311.8   184.3 to 207.2
+   u_part7 clock pin           273.5 to 307.7   181.2 to 203.9
+   spread of the early pins    52.0             30.3
+   core_clk, top registers     608.4            385.6
+   axi_aclk, top registers     629.2            380.4
+   ==========================  ===============  ===============
+
+The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin
+(S11). The spread of the partition pins misses the specification's 10 ps (section
+2.2).
 
 3.2 Resets
 ----------
