@@ -9,71 +9,76 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. Neither level is signed off
-yet: the last sign-off runs, S8 and S9, end SIGNOFF FAIL.
+control, the four streams and the AXI4-Lite registers. The partition is signed off: its sign-off run S11 and its release run R1 end
+SIGNOFF PASS. The top level is not: its sign-off run S13 ends SIGNOFF FAIL on setup
+(-25.4 ps), hold (-0.9 ps), pin slew and one clock leaf's slew, and flat timing (X3)
+misses setup by 42.9 ps at SS, so release 1.0 has not been made.
 
 ![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
-Neither level is signed off. The last sign-off run of the partition (S8, on P15)
-ends SIGNOFF FAIL on one slew pin and open hold misses at its grid inputs; that of the
-top (S9, on T9 after its ECO) ends SIGNOFF FAIL with 19 checks passed and small setup, hold, slew and clock
-slew misses and an abstract that differs from the partition it was routed on.
-Routing, LVS, DRC and IR drop pass at both levels. The table gives each target
-against its latest measured figure, with the run (runs/runs.rst) and the commit.
+The table gives each target against its latest measured figure, with the run
+(runs/runs.rst) and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup -2.9 ps at SS (4 endpoints); hold -29.8 / -26.4 / -24.3 ps at SS / TT / FF (84 grid input registers); shift meets except the same inputs | S8 on P15, f5262b1 |
-| Top timing, same corners | slack >= 0 | setup -1.9 ps at SS (1 endpoint), hold -2.4 ps at FF (2 endpoints) | S9 on T9, 1ef2cae |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | func and shift: setup -60.2 ps at SS (20 endpoints, broadcast control slot bits into u_part4 and u_part0), hold +18.6 ps at SS; hold -2.4 ps at FF (2 scan endpoints) | X2 on S8 and S9 |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, RTL bench | S8 |
-| Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S8 |
-| Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles | S8 |
-| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.51% routed | S8 |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square, 9.936 um channels, 10.692 um edge strips, 74.72 um spine | S9 |
-| Router violations | 0 | partition 0, top 0 | S8, S9 |
-| Static IR drop | 0.7% partition, 1.8% top | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.98% (VDD), 1.41% (VSS) fed at the bumps; the two worst figures add to 1.38% and 1.82% against 2.5% | S8, S9 |
-| Partition hold buffers | none planned | 1,901 at the tree stage, 40 at global route | P15 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk) | P9, T3 |
-| Testbench mutants | 85% of all, 70% of control | top 100% (30 of 30), 90% (18 of 20); partition 96.7% (29 of 30), 80% (16 of 20) | F4, S8 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S8 |
+| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
+| Top timing, same corners | slack >= 0 | setup -25.4 ps at SS (19 source load inputs); hold -0.9 ps at FF (1 scan input) | S13 on T11 after its ECO, d7cfa4a |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -42.9 ps (89 endpoints: 83 top inputs of the source stream, and the grid and source inputs of u_part3, u_part7 and u_part2 at -14.0, -9.1 and -1.7 ps), hold +15.5 ps; at FF: setup +169.9 ps, hold -0.9 ps (the same scan input as S13); mode shift: setup met, hold +15.5 ps at SS and -0.9 ps at FF | X3 on S11 and S13 |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
+| Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
+| Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
+| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine | S13, make top-layout-check |
+| Router violations | 0 | partition 0 (E6), top 0 (T11 and its ECO); routing, LVS and DRC pass at both levels | S11, S13 |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.081% (VSS) fed at the bumps; together at most 1.39% and 1.50% | S11, S13 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top 146.2 ps on 32 AXI register clock pins (fails), port skew 40.9 ps; partition clock pins spread 52.0 ps at SS (fails its target) | S11, S13, make port-budgets |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route and those of its ECO's hold repair | P17, E6, T11 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T11 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S13 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S11, S13 |
 
 ## Status
 
 The specification, reference model, RTL of both levels, the self-checking testbench
-and both levels' flows to GDS are in, with an ECO stage at each level. Every bench
-run matches the model bit for bit on every residual RE and report word. CI runs the
-model tests, the SRAM and four-state tests, the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels, the partition flow through global
-placement with its floorplan check, and both levels' early sign-off.
+and both levels' flows to GDS are in, each with a scripted ECO and trim on its
+routed database. Every bench run matches the model bit for bit on every residual RE
+and report word, on the RTL and on the final netlists. CI runs the model tests, the
+SRAM and four-state tests, the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the partition flow through global placement with its
+floorplan check, and both levels' early sign-off.
 
 RTL freeze is declared at commit 5190f8b, the last commit that changed rtl/ apart
 from the partitions' assertions, which since dc5408d judge nothing before six reset
 edges (the failing gate-level run S4 was the reason).
 
-Signed off: nothing. Passing at both levels in their last runs: routing, LVS, DRC,
-IR drop, placement, equivalence, design, bench, gate-level simulation, crossings,
-constraints and parasitics. Open, each in signoff/pending or below:
+Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS).
+The top, sft_top, passes 26 checks in S13, among them routing, LVS, DRC, IR drop,
+levels, macros, grid, gate-level simulation, crossings and constraints, and fails
+three. Open, each in signoff/pending or below:
 
-- Partition hold at its grid input registers, -29.8 ps at SS (S8). The budgets count
-  from the register nearest the mean arrival, which sign-off picks again on the
-  routed tree; in S8 it is a register behind the writeback buffer's clock gate,
-  42.8 ps before the port band's leaves. Three attempts missed it: the flow's hold
-  margin (P14, -15.0 ps), the ECO of E2 (-13.1 ps, whose route did not converge), and
-  port margins in the flow (P15, -29.8 ps). The ECO E3, on sign-off's reference with a
-  full reroute, was running when these figures were written.
-- Partition slew: one scan input pin at 0.333 ns against 0.32 ns (S8).
-- Top: setup -1.9 ps and hold -2.4 ps; 128 crossbar pins over the slew limit at SS
-  (worst 0.379 ns) and 28 AXI register clock pins at up to 167.8 ps of clock slew at
-  TT, after one ECO round (S9). A second ECO round with a 20% slew margin found 621
-  slew violations and was stopped before its route.
-- The top was placed and routed on the abstract of P14 and is signed off with the
-  views and GDS of P15, whose M6 obstructions differ, so the top's macro check fails
-  (S9). The next top run starts from P15's views.
-- Flat timing fails by 60.2 ps at SS on the broadcast control slot bits into u_part4
-  and u_part0, whose slew the delay budget does not carry (X2). The floorplan note's
-  table and the hand-off views have not been run on
-  these databases.
+- Top slack: setup -25.4 ps at SS on 19 source load input registers and hold -0.9 ps
+  at FF on one scan input (S13). The top's ECO repairs on the flow's extraction of
+  the routed top, in which read_spef finds no instance for over a thousand names and
+  which carries no via resistance, so it read +4.2 and +4.1 ps on the same database.
+  Three ECO rounds have missed it (S9, T10, S13).
+- Top pin slew: 55 pins over 0.32 ns at SS, worst 0.371 ns on a buffer of the ECO's
+  own repair, for the same reason (S13).
+- Top clock slew: 146.2 ps at TT against 60 ps on 32 AXI register clock pins, on a
+  leaf whose buffer stands 114 um north of four read data registers at the south
+  edge, on one M3 wire (S13; S9 read 167.8 ps there).
+- Flat timing misses setup by 42.9 ps at SS on the source stream's top inputs and
+  by up to 14.0 ps on the grid and source inputs of u_part3, u_part7 and u_part2,
+  and hold by 0.9 ps at FF on the scan input of S13 (X3). T11's tree clocks the pins
+  of u_part2, u_part3, u_part6 and u_part7 about 40 ps earlier than the other four
+  (52.0 ps spread at SS against the specification's 10 ps), and T11 misses the grid,
+  source and control inputs' maxima by 53 to 58 ps (integration notes, partition
+  budgets).
+- The top's layout check fails on 2 top M6 shapes (one wire and its via, net655 of
+  the ECO's route) over u_part1 outside the top's bands (make top-layout-check on
+  T11 after its ECO).
+- The trim's timing steps do not reproduce sign-off at the top, so at the top the
+  trim ties the supply pins only; the partition's trim reproduces S10's slack to
+  0.01 ps.
 - Model tests with two listed misses: eight equal-power sources at distinct offsets
   leave three lanes 306 to 516 units from their offsets after four iterations, and
   the CORDIC round trip is off by up to 8 units against a target of 4.
@@ -92,14 +97,33 @@ constraints and parasitics. Open, each in signoff/pending or below:
   register of the flat design, partitions included, while the top's own run takes it
   over the top's registers only, so port paths read differently by up to the
   partitions' insertion delay.
+- Surviving mutants, each a weakness of the bench: at the top, a forward select of
+  bank 3 stuck at 1 in its write enable (rtl/sft_xbar.sv:103) and the reset of a
+  bank's slot phase (rtl/sft_bank.sv:40); at the partition, the write enable of grid
+  macro 1 stuck at 1 (rtl/sft_sram_256x64.sv:15), the power gate's enable stuck at 1
+  (rtl/sft_lane.sv:766), the trip meter's delayed slot start inverted
+  (rtl/sft_trip_meter.sv:48) and the read stream's first flag stuck at 1
+  (rtl/sft_lane_stream.sv:119) (S11, S13). The partition bench tb/sft_part_tb.sv
+  kills a seventh, the status reset, but extra benches do not count at a release.
 
 ## Release
 
-Release 1.0 has not been made: neither level gives SIGNOFF PASS, and
-`signoff run --release` has not been run. The hand-off views are built by
-`make handoff` from the final databases and each level's sign-off output, and checked
-by `make handoff-check`; they have not been built from these databases.
+Release 1.0 has not been made, because the top is not signed off. The partition
+passes the release bars: `signoff run signoff/sft_part.toml --release` (R1, on the
+databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
+release run was not made, since S13 fails three checks, and `make signoff` has not
+been run from a clean checkout on these files: the databases of S11 and S13 were
+built stage by stage (runs/runs.rst, section 23), and the partition's trim was run
+on E6's database rather than after a fresh ECO.
 
+The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
+TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
+from the final databases and each level's sign-off output, and `make handoff-check`,
+which confirms every file of the manifest and the ports of each Liberty and LEF
+against the netlist. They were built from E6T, T11 after its ECO, S11 and S13
+(HANDOFF PASS); nothing of them is committed.
+
+Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
 
 The project needs these tools, as installed on the build machine: OpenROAD and
