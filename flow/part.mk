@@ -112,7 +112,7 @@ $(PART_FINAL_STAMP): $(if $(wildcard $(PART_RESULTS)/6_final.gds),,part-missing)
 # does, and swaps cells to SLVT in place (flow/common/trim.tcl); the finish
 # and GDS steps follow it.
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/sft_part/eco
-PART_ECO_INPUTS  := $(PART_ROOT)/flow/sft_part/eco.tcl $(PART_ROOT)/flow/common/trim.tcl
+PART_ECO_INPUTS  := $(PART_ROOT)/flow/sft_part/eco.tcl $(PART_ROOT)/flow/common/trim.tcl $(PART_ROOT)/flow/common/read_spef.tcl
 PART_ECO_STAMP   := $(PART_STAMPS)/eco-$(call part_hash,$(PART_ECO_INPUTS),Finish,$(PART_FINAL_STAMP))
 PART_ECO_ORFS     = $(PART_ORFS) FLOW_VARIANT=eco NUM_CORES=6
 PART_TRIM_RUN     = $(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/trim.tcl \

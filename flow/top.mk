@@ -160,7 +160,7 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl) \
-                   $(TOP_ROOT)/flow/common/trim.tcl
+                   $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
 
@@ -179,29 +179,45 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/sft_top/$(TOP_ECO_VARIANT)
 top-eco-only:
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/remaster.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
 	  RUN_LOG_NAME_STEM=6_eco_remaster
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl \
+	  SFT_EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb SFT_EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_remaster.spef \
+	  RUN_LOG_NAME_STEM=6_eco_extract
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
-	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb RUN_LOG_NAME_STEM=6_eco
+	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_remaster.spef \
+	  RUN_LOG_NAME_STEM=6_eco
 
-# The final report and parasitics of the ECO's database, the trim's apply
-# step (flow/common/trim.tcl), and the final report and merged GDS of the
-# result. At the top the trim ties the supply pins only. Its timing steps read
-# ORFS's extraction of the top, in which read_spef finds no instance for over
-# a thousand of the top's names (114 with sign-off's divider) and which
-# carries no via resistance; one corner a session they read +2.7 ps of setup
-# at SS and -30.4 ps of hold at FF, and -9.2 and -50.7 ps with sign-off's
-# divider, where sign-off read -25.4 and -0.9 ps (S12). Swaps chosen there
-# would not follow sign-off.
+# The final report of the ECO's database, its extraction with via resistance
+# (flow/common/extract.tcl), the trim (flow/common/trim.tcl) on that
+# extraction one corner a session, and the final report and merged GDS of the
+# result. The trim reads no SPEF of the flow's own here: in that, read_spef
+# finds no instance for over a thousand of the top's names (114 with a '|'
+# divider) and no via has resistance, and one corner a session it read +2.7 ps
+# of setup at SS and -30.4 ps of hold at FF where sign-off read -25.4 and
+# -0.9 ps (S12).
 top-eco-finish:
 	$(TOP_ECO_ORFS) do-6_report
 	$(MAKE) --no-print-directory top-trim
 	$(TOP_ECO_ORFS) do-6_report do-gds
 
 TOP_TRIM_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trim.tcl \
-               SFT_TRIM_SDC=$(TOP_ROOT)/constraints/sft_top.func.sdc
+               SFT_TRIM_SDC=$(TOP_ROOT)/constraints/sft_top.func.sdc \
+               SFT_TRIM_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef
 
+# Setup and the slew limit at SS, hold at FF, TT and SS, setup again, then
+# the kept swaps into the database with every supply pin tied.
 .PHONY: top-trim
 top-trim:
 	rm -f $(TOP_ECO_RESULTS)/trim_swaps.txt
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl \
+	  SFT_EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_final.odb SFT_EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef \
+	  RUN_LOG_NAME_STEM=6_trim_extract
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setup CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setup
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=slew CORNERS=slow RUN_LOG_NAME_STEM=6_trim_slew
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=holdfix CORNERS=fast RUN_LOG_NAME_STEM=6_trim_hold_fast
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib' RUN_LOG_NAME_STEM=6_trim_hold_typical
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=slow RUN_LOG_NAME_STEM=6_trim_hold_slow
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setupcheck CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setupcheck
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=apply SFT_TRIM_SUPPLIES=1 RUN_LOG_NAME_STEM=6_trim_apply
 
 # ------------------------------------------------------------------------------

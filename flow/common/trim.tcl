@@ -29,6 +29,12 @@
 # at both levels, so its hold is that of mode func. The swaps are kept in
 # trim_swaps.txt as instance, old master, new master and direction.
 #
+# The timing sessions read the flow's extraction of the level (6_final.spef),
+# or SFT_TRIM_SPEF where it is given, with the divider that its header names.
+# The top gives the extraction of flow/common/extract.tcl, since in the
+# flow's own read_spef finds no instance for over a thousand of the top's
+# names and no via has resistance.
+#
 # SFT_TRIM_SUPPLIES = 1 ties every cell's supply pins in the apply step: the
 # top's ECO reads its routed DEF into a new database, which keeps no global
 # connection rules, so its fillers and ECO cells are tied here.
@@ -106,8 +112,9 @@ if {$step eq "apply"} {
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
+source [file join [file dirname [info script]] read_spef.tcl]
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+sft_read_spef [expr {[info exists ::env(SFT_TRIM_SPEF)] ? $::env(SFT_TRIM_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 set ::clock_tree_built 1
 source $::env(SFT_TRIM_SDC)
 set_propagated_clock [all_clocks]

@@ -68,16 +68,24 @@ global_route -allow_congestion -congestion_iterations 15 \
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
-# The routed nets take the final SPEF, each corner by its own read_spef
-# -corner as sign-off does (ASAP7 has one extraction rule set). The placement
+# The routed nets take the extraction of the remastered database by
+# flow/common/extract.tcl, with the platform's via resistances and the
+# divider that the top's flat names need, read for each corner by its own
+# read_spef -corner as sign-off does (ASAP7 has one extraction rule set). The
+# ECO of T11 read the flow's own SPEF instead: there read_spef found no
+# instance for over a thousand of the top's names, every via counted as a
+# short, and its +4.2 ps of setup at SS was -25.4 ps in S13. The placement
 # estimate comes first and stands only for the nets that the repair makes or
-# changes; without it the ECO of T9 repaired them on wire load models
-# (EST-0027). The global route above leaves the routed top's nets as they are
-# and gives no estimate (EST-0005).
+# changes, with the clock wires on M5 as in the tree stage; without it the
+# ECO of T9 repaired them on wire load models (EST-0027). The global route
+# above leaves the routed top's nets as they are and gives no estimate
+# (EST-0005).
+source [file join [file dirname [info script]] .. common read_spef.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source.spef
+  sft_read_spef $::env(SFT_ECO_SPEF) -corner $corner
 }
 
 set ::clock_tree_built 1
@@ -98,6 +106,104 @@ global_route -start_incremental
 # against 0.32 ns at SS after a repair without one.
 set ::env(SLEW_MARGIN) $::env(TOP_ECO_SLEW_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------------------------
+# pre_cts.tcl draws the distribution to the eight partition clock pins as a
+# symmetric tree: the centre, a leg buffer for each half, a buffer for each
+# column. The tree stage's repair then put two buffers (max_length*, wire*)
+# on the centre's net toward the west leg only, and S13 read the west pins
+# about 46 ps after the east ones at SS (latest arrival 354.7 to 367.3 ps
+# against 307.7 to 311.8 ps), a spread of 52.0 ps against the
+# specification's 10 ps. X3 then found the grid and source inputs of u_part3,
+# u_part7 and u_part2 short by up to 14.0 ps. The earlier leg gets clock
+# buffers after its own, one at a time at its place, while another buffer
+# brings the two halves' mean latest arrival closer.
+# The timer's load pins of a net, and its pin of a cell's terminal. OpenROAD
+# has no call from a database pin to the timer's, so nets and pins are found
+# by name, with the brackets of bus names escaped.
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc sta_loads {net_name} {
+  set net [get_nets -quiet [sta_name $net_name]]
+  if {$net eq ""} { utl::error FLW 897 "the timer has no net $net_name" }
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+# The net that the buffer from insert_buffer drives. The command appends a
+# number to the names that it is given and returns the buffer, as a
+# database or a timer instance.
+proc buffer_output {made} {
+  if {![catch {$made getName} name] && [$made findITerm Y] ne ""} {
+    set inst $made
+  } elseif {![catch {sta::sta_to_db_inst $made} inst] && $inst ne "NULL"} {
+  } else {
+    set inst [[ord::get_db_block] findInst $made]
+  }
+  if {$inst eq "NULL" || $inst eq ""} { utl::error FLW 899 "insert_buffer returned $made, no instance" }
+  set ::buffer_made [$inst getName]
+  return [[$inst findITerm Y] getNet]
+}
+proc clock_arrival_ps {iterm side} {
+  set times {}
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [sta_name $name]]
+  if {$pin eq ""} { utl::error FLW 898 "the timer has no pin $name" }
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} { lappend times [expr {[[$paths next] arrival] * 1e12}] }
+  $paths finish
+  if {![llength $times]} { utl::error FLW 890 "core_clk reaches no [sta::get_full_name $pin]" }
+  return [tcl::mathfunc::$side {*}$times]
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  utl::error FLW 891 "no driver on [[$iterm getNet] getName]"
+}
+proc leg_arrivals {} {
+  sta::worst_slack_cmd max
+  set legs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm core_clk]
+    set column [driver_of $pin]
+    set leg [driver_of [lindex [lmap i [$column getITerms] { if {[$i isInputSignal]} { set i } else continue }] 0]]
+    dict lappend legs [$leg getName] [clock_arrival_ps $pin max]
+    utl::info FLW 892 "[$inst getName]/core_clk: leg [$leg getName], latest arrival [format %.1f [clock_arrival_ps $pin max]] ps"
+  }
+  if {[dict size $legs] != 2} { utl::error FLW 893 "the partition clock pins hang on [dict size $legs] legs, not 2" }
+  return [dict map {leg times} $legs { expr {[tcl::mathop::+ {*}$times] / double([llength $times])} }]
+}
+proc leg_gap {legs} {
+  lassign [dict values $legs] first second
+  return [expr {abs($first - $second)}]
+}
+set legs [leg_arrivals]
+set gap [leg_gap $legs]
+set step_ps 0
+set leg_buffers 0
+while {$leg_buffers < 4 && $gap > [expr {$leg_buffers ? $step_ps / 2.0 : 10.0}]} {
+  lassign [lsort -stride 2 -index 1 -real $legs] early
+  set early_inst [$block findInst $early]
+  set loads [sta_loads [[[$early_inst findITerm Y] getNet] getName]]
+  lassign [$early_inst getLocation] x y
+  set made [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_leg_$leg_buffers -net_name eco_leg_net_$leg_buffers]
+  [buffer_output $made] setSigType CLOCK
+  set legs [leg_arrivals]
+  set before $gap
+  set gap [leg_gap $legs]
+  if {!$leg_buffers} {
+    set step_ps [expr {$before - $gap}]
+    if {$step_ps <= 0} { utl::error FLW 896 "a buffer after $early took the legs' gap from [format %.1f $before] to [format %.1f $gap] ps" }
+  }
+  utl::info FLW 894 "$::buffer_made after $early: the legs' mean latest arrivals [format %.1f $before] ps apart before, [format %.1f $gap] ps after"
+  incr leg_buffers
+}
+utl::info FLW 895 "$leg_buffers clock buffers on the earlier partition leg"
 repair_design_helper
 repair_clock_nets
 
@@ -145,21 +251,21 @@ dict for {net_name slow} $slow_leaves {
     set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
     set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
+    foreach pin [sta_loads $net_name] {
+      set iterm [sta::sta_to_db_pin $pin]
       lassign [[$iterm getInst] getLocation] x y
       set x [expr {$x / 1000.0}]; set y [expr {$y / 1000.0}]
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {$name in $names || ($x >= $x0 - 10 && $x <= $x1 + 10 && $y >= $y0 - 10 && $y <= $y1 + 10)} {
-        lappend loads [sta::db_to_sta_pin $iterm]
+        lappend loads $pin
       }
     }
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    insert_buffer -buffer_cell $clock_cell -load_pins $loads -location [list $cx $cy] \
-      -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers
-    [$block findNet eco_clock_net_$leaf_buffers] setSigType CLOCK
-    utl::info FLW 993 "leaf $net_name: [llength $group] slow of [llength $loads] clock pins behind eco_clock_$leaf_buffers at ([format %.1f $cx], [format %.1f $cy])"
+    set made [insert_buffer -buffer_cell $clock_cell -load_pins $loads -location [list $cx $cy] \
+      -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers]
+    [buffer_output $made] setSigType CLOCK
+    utl::info FLW 993 "leaf $net_name: [llength $group] slow of [llength $loads] clock pins behind $::buffer_made at ([format %.1f $cx], [format %.1f $cy])"
     incr leaf_buffers
   }
 }
