@@ -114,7 +114,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 source [file join [file dirname [info script]] read_spef.tcl]
 read_db $::env(RESULTS_DIR)/6_final.odb
-sft_read_spef [expr {[info exists ::env(SFT_TRIM_SPEF)] ? $::env(SFT_TRIM_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+if {[info exists ::env(SFT_TRIM_SPEF)]} {
+  # The placement estimate stands for the nets that the file does not name
+  # in a form that the reader finds: at the top, the gated report buffer
+  # clock's tree, whose net names hold an escaped '/', a thousand lines
+  # (STA-1650). Without it those nets had no wire, and the report buffer's
+  # registers read 50 ps of hold short at FF in T12's first trim.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  sft_read_spef $::env(SFT_TRIM_SPEF)
+} else {
+  sft_read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set ::clock_tree_built 1
 source $::env(SFT_TRIM_SDC)
 set_propagated_clock [all_clocks]
