@@ -115,11 +115,12 @@ set corner $::env(CORNERS)
 source [file join [file dirname [info script]] read_spef.tcl]
 read_db $::env(RESULTS_DIR)/6_final.odb
 if {[info exists ::env(SFT_TRIM_SPEF)]} {
-  # The placement estimate stands for the nets that the file does not name
-  # in a form that the reader finds: at the top, the gated report buffer
-  # clock's tree, whose net names hold an escaped '/', a thousand lines
-  # (STA-1650). Without it those nets had no wire, and the report buffer's
-  # registers read 50 ps of hold short at FF in T12's first trim.
+  # The escaped names are made plain first, as sign-off does
+  # (flow/common/read_spef.tcl): without that, the report buffer's gated
+  # clock tree had no wire, and its registers read 50 ps of hold short at FF
+  # in T12's first trim. The placement estimate stands for any net that the
+  # file still does not name.
+  sft_plain_names
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

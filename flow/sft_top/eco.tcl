@@ -12,6 +12,14 @@ set source $::env(SFT_ECO_SOURCE)
 read_db $::env(SFT_ECO_ODB)
 set block [ord::get_db_block]
 
+# The escaped names of the clock tree builder are made plain, as sign-off
+# does (flow/common/read_spef.tcl), before anything is recorded by name. The
+# first ECO of T12 read the report buffer's gated tree and the nets behind
+# them on the placement estimate, and S13's worst slew pin (wire16106/A,
+# 0.365 ns at SS) stayed unseen.
+source [file join [file dirname [info script]] .. common read_spef.tcl]
+sft_plain_names
+
 # Layer, shape count and length of every wire, so that the nets that the
 # router touched outside the ECO can be counted at the end
 proc wire_shapes {net} {
@@ -80,7 +88,6 @@ global_route -allow_congestion -congestion_iterations 15 \
 # ECO of T9 repaired them on wire load models (EST-0027). The global route
 # above leaves the routed top's nets as they are and gives no estimate
 # (EST-0005).
-source [file join [file dirname [info script]] .. common read_spef.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
