@@ -431,7 +431,13 @@ the clock passes them.
                        ingest, source load, report and residual, each with its own tree
    ==================  ==================================================================
 
-Every partition clock pin sees the same buffers and wire lengths. All clock
+Every partition clock pin sees the same buffers and wire lengths as drawn. The
+tree stage's repair can still add buffers to one leg: in T11 it put two on the
+centre's net towards the west leg, which then reached its pins about 46 ps after
+the east leg at SS. The top's ECO therefore measures the mean latest arrival of
+each leg's four pins on the routed database and gives the earlier leg whole BUFx12
+buffers after its own, one at a time, while another brings the two means closer
+(T12: two buffers, 51.8 ps apart before and 3.0 ps after). All clock
 buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS. The
 partitions' registers are taken to be clocked at the pin arrival plus the middle
 of the view's minimum and maximum clock tree paths. The register branches and the
