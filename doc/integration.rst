@@ -59,45 +59,44 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The columns T11 give what the routed top of T11 after its ECO needs, from make
-port-budgets on the outputs of S13 with the views of E6T: for an input the data's
+The columns T12 give what the routed top of T12 after its trim needs, from make
+port-budgets on the outputs of S14 with the views of E6T: for an input the data's
 arrival at the pin after that mean arrival, at SS for the maximum and at FF for the
 minimum; for an output the time from the pin to the top's capturing register, setup
 included, at SS. The flat columns give the worst crossing of the interface in flat
-timing X3, setup in mode func at SS and hold at FF, with every partition's netlist
+timing X4, setup in mode func at SS and hold at FF, with every partition's netlist
 and extracted parasitics.
 
 .. table::
 
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   Interface       Dir  Max  Min  Top path of the worst pin (T11)                   T11 SS   T11 FF   Flat   Flat
+   Interface       Dir  Max  Min  Top path of the worst pin (T12)                   T12 SS   T12 FF   Flat   Flat
                                                                                                       setup  hold
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   bank_req\_\*    in   560  5    u_xbar forward register to u_part7                485.3    -1.0     124.9  72.4
-   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 506.0    -28.3    84.6   50.5
-   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             647.1    -        52.3   74.7
-   lane_req\_\*    out  665  -15  u_part3 to the u_xbar forward register            607.8    -        106.6  113.7
-   grid inputs     in   675  5    u_write_bus to u_part3                            728.3    -17.9    -14.0  19.9
-   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             589.2    -        182.5  51.6
-   src\_\*         in   635  15   u_write_bus to u_part3                            691.7    -5.6     -5.4   51.6
-   ctl\_\*         in   630  65   u_reset_ctrl to u_part3 (ctl_reset)               687.7    10.4     47.1   32.8
-   sts\_\*         out  425  -55  u_part5 to the u_core_regs trip register          369.4    -        325.2  32.8
+   bank_req\_\*    in   560  5    u_xbar forward register to u_part4                435.4    -22.1    161.2  48.4
+   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 457.5    -27.9    122.4  49.8
+   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             650.0    -        45.8   99.6
+   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            656.6    -        59.7   114.2
+   grid inputs     in   675  5    u_write_bus to u_part3                            672.5    -18.5    25.6   21.6
+   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             586.4    -        182.5  77.5
+   src\_\*         in   635  15   u_write_bus to u_part3                            623.2    -5.2     63.2   43.9
+   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      698.2    -18.5    46.9   3.8
+   sts\_\*         out  425  -55  u_part3 to the u_report buffer                    373.0    -        325.9  54.3
    scan_in         in   535  65   none in mode func                                 -        -        -      -
    scan_out        out  425  -5   none in mode func                                 -        -        -      -
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
 
 The budgets were derived from the top of T5 and, for the grid inputs' maximum, from
-T9 (specification, port budgets). T11 misses several of them: the grid, source
-load and control inputs arrive 53 to 58 ps after their maximum at SS, the read data
-outputs need 22 ps more than theirs, and four kinds of input arrive up to 54.6 ps
-before their minimum at FF. The partition's own slack beyond its budgets covers
-every hold crossing (flat hold +19.9 ps or better), and all setup crossings but
-the grid and source load inputs of u_part3 and u_part7 and one of u_part2 (flat
-setup -14.0, -9.1 and -1.7 ps). T11's tree gives the clock pins of u_part2, u_part3,
-u_part6 and u_part7 their early arrival 273.5 to 277.1 ps at SS and that of the other
-four 314.1 to 325.5 ps, a spread of 52.0 ps against the specification's 10 ps, so
-the data into the four earlier partitions has less time. These are open items of
-the top (README).
+T9 (specification, port budgets). T12 meets every input maximum but that of the
+control inputs, which arrive 68.2 ps after theirs at SS; the crossbar's read data
+outputs need 25.0 ps more than their maximum; and the crossbar, grid, source and
+control inputs arrive up to 27.9 ps before their minimum at FF. The partition's own
+slack beyond its budgets covers every one of these: in flat timing X4 every
+partition crossing meets, the least by +25.6 ps of setup (the grid inputs of
+u_part3) and +3.8 ps of hold (the control reset into u_part3). T12's ECO balanced
+the two legs of the partition clock distribution, so the pins' early arrival at SS
+spans 314.5 to 326.0 ps, a spread of 11.5 ps against the specification's 10 ps
+(52.0 ps in T11).
 
 The top's own ports, the clock latencies and the skew between the partitions'
 clock pins, from the same run, are given in section 3.1.
@@ -129,9 +128,9 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T11 after its ECO) are listed below in ps
+The clock arrivals of the routed top (T12 after its trim) are listed below in ps
 from the clock port, early and late, for each partition clock pin (make port-budgets
-on S13), and as the mean arrival of the top's registers (flat timing X3, one corner
+on S14), and as the mean arrival of the top's registers (flat timing X4, one corner
 a session).
 
 .. table::
@@ -139,22 +138,23 @@ a session).
    ==========================  ===============  ===============
    Arrival                     SS               FF
    ==========================  ===============  ===============
-   u_part0 clock pin           314.1 to 354.8   200.5 to 226.6
-   u_part1 clock pin           325.5 to 367.3   211.5 to 238.7
-   u_part2 clock pin           276.8 to 311.4   183.9 to 206.9
-   u_part3 clock pin           273.5 to 307.7   181.3 to 203.9
-   u_part4 clock pin           314.1 to 354.7   200.4 to 226.5
-   u_part5 clock pin           325.4 to 367.2   211.4 to 238.6
-   u_part6 clock pin           277.1 to 311.8   184.3 to 207.2
-   u_part7 clock pin           273.5 to 307.7   181.2 to 203.9
-   spread of the early pins    52.0             30.3
-   core_clk, top registers     608.4            385.6
-   axi_aclk, top registers     629.2            380.4
+   u_part0 clock pin           314.5 to 355.2   200.8 to 226.8
+   u_part1 clock pin           326.0 to 367.7   211.7 to 239.0
+   u_part2 clock pin           319.0 to 358.7   209.7 to 235.6
+   u_part3 clock pin           315.3 to 354.7   206.7 to 232.3
+   u_part4 clock pin           314.5 to 355.2   200.7 to 226.8
+   u_part5 clock pin           325.9 to 367.6   211.7 to 238.9
+   u_part6 clock pin           319.3 to 359.0   209.9 to 235.9
+   u_part7 clock pin           315.3 to 354.7   206.6 to 232.3
+   spread of the early pins    11.5             11.0
+   core_clk, top registers     608.6            385.5
+   axi_aclk, top registers     631.5            381.4
    ==========================  ===============  ===============
 
 The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin
 (S11). The spread of the partition pins misses the specification's 10 ps (section
-2.2).
+2.2) by 1.5 ps at SS and 1.0 ps at FF; it comes from the two columns of each half,
+whose pins differ by 11.5 ps, which the ECO's balance of the two legs leaves.
 
 3.2 Resets
 ----------

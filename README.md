@@ -10,9 +10,11 @@ source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
 control, the four streams and the AXI4-Lite registers. The partition is signed off: its sign-off run S11 and its release run R1 end
-SIGNOFF PASS. The top level is not: its sign-off run S13 ends SIGNOFF FAIL on setup
-(-25.4 ps), hold (-0.9 ps), pin slew and one clock leaf's slew, and flat timing (X3)
-misses setup by 42.9 ps at SS, so release 1.0 has not been made.
+SIGNOFF PASS. The top level is not: its sign-off run S14 ends SIGNOFF FAIL on hold
+(-11.7 ps at FF on six endpoints), four pins over the slew limit and port register
+skew (88.4 ps against 44.4 ps), while its setup and clock slew now meet, and flat
+timing (X4) misses setup by 17.5 ps at SS on the source stream's input and the same
+hold, so release 1.0 has not been made.
 
 ![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -22,19 +24,19 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
-| Top timing, same corners | slack >= 0 | setup -25.4 ps at SS (19 source load inputs); hold -0.9 ps at FF (1 scan input) | S13 on T11 after its ECO, d7cfa4a |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -42.9 ps (89 endpoints: 83 top inputs of the source stream, and the grid and source inputs of u_part3, u_part7 and u_part2 at -14.0, -9.1 and -1.7 ps), hold +15.5 ps; at FF: setup +169.9 ps, hold -0.9 ps (the same scan input as S13); mode shift: setup met, hold +15.5 ps at SS and -0.9 ps at FF | X3 on S11 and S13 |
+| Top timing, same corners | slack >= 0 | setup +14.8 ps at SS; hold +20.3 / +8.2 / -11.7 ps at SS / TT / FF (6 endpoints at FF: a reset synchronizer's second stage, core_released, three scan inputs) | S14 on T12 after its trim, a1b5831 |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -17.5 ps (45 endpoints; the worst at the source stream's input, whose flat reference stands 37.2 ps after the top's own), hold +20.3 ps; at FF: setup +160.9 ps, hold -11.7 ps (S14's six endpoints); every partition crossing meets, least +25.6 ps setup and +3.8 ps hold; mode shift: setup met, hold +20.3 ps at SS | X4 on S11 and S14 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
 | Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine | S13, make top-layout-check |
-| Router violations | 0 | partition 0 (E6), top 0 (T11 and its ECO); routing, LVS and DRC pass at both levels | S11, S13 |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.081% (VSS) fed at the bumps; together at most 1.39% and 1.50% | S11, S13 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top 146.2 ps on 32 AXI register clock pins (fails), port skew 40.9 ps; partition clock pins spread 52.0 ps at SS (fails its target) | S11, S13, make port-budgets |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route and those of its ECO's hold repair | P17, E6, T11 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T11 |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S13 |
+| Router violations | 0 | partition 0 (E6), top 0 (T11 and its ECO T12); routing and LVS pass at both levels, DRC at the partition (S11) and at the top in S13 | S11, S13, S14 |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.98% (VDD), 1.08% (VSS) fed at the bumps; together at most 1.39% and 1.50% | S11, S14 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew met, port register skew 88.4 ps at SS (fails: 40 registers behind the ECO's leaf buffers); partition clock pins spread 11.5 ps at SS and 11.0 ps at FF (misses its target by 1.5 ps) | S11, S14, make port-budgets on S14 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 28 in the ECO and one cell slowed in the trim | P17, E6, T11, T12 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T12 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S13, S14 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S11, S13 |
 
 ## Status
@@ -52,33 +54,32 @@ from the partitions' assertions, which since dc5408d judge nothing before six re
 edges (the failing gate-level run S4 was the reason).
 
 Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS).
-The top, sft_top, passes 26 checks in S13, among them routing, LVS, DRC, IR drop,
-levels, macros, grid, gate-level simulation, crossings and constraints, and fails
-three. Open, each in signoff/pending or below:
+The top, sft_top, fails three checks in S14 and passes the others that had ended
+when this was written (among them slack's setup items, routing, LVS, IR drop,
+macros, grid, gate-level simulation, crossings, constraints and mutants). Its ECO
+and trim now read the routed top as sign-off does (runs/runs.rst, section 25). Open,
+each in signoff/pending or below:
 
-- Top slack: setup -25.4 ps at SS on 19 source load input registers and hold -0.9 ps
-  at FF on one scan input (S13). The top's ECO repairs on the flow's extraction of
-  the routed top, in which read_spef finds no instance for over a thousand names and
-  which carries no via resistance, so it read +4.2 and +4.1 ps on the same database.
-  Three ECO rounds have missed it (S9, T10, S13).
-- Top pin slew: 55 pins over 0.32 ns at SS, worst 0.371 ns on a buffer of the ECO's
-  own repair, for the same reason (S13).
-- Top clock slew: 146.2 ps at TT against 60 ps on 32 AXI register clock pins, on a
-  leaf whose buffer stands 114 um north of four read data registers at the south
-  edge, on one M3 wire (S13; S9 read 167.8 ps there).
-- Flat timing misses setup by 42.9 ps at SS on the source stream's top inputs and
-  by up to 14.0 ps on the grid and source inputs of u_part3, u_part7 and u_part2,
-  and hold by 0.9 ps at FF on the scan input of S13 (X3). T11's tree clocks the pins
-  of u_part2, u_part3, u_part6 and u_part7 about 40 ps earlier than the other four
-  (52.0 ps spread at SS against the specification's 10 ps), and T11 misses the grid,
-  source and control inputs' maxima by 53 to 58 ps (integration notes, partition
-  budgets).
-- The top's layout check fails on 2 top M6 shapes (one wire and its via, net655 of
-  the ECO's route) over u_part1 outside the top's bands (make top-layout-check on
-  T11 after its ECO).
-- The trim's timing steps do not reproduce sign-off at the top, so at the top the
-  trim ties the supply pins only; the partition's trim reproduces S10's slack to
-  0.01 ps.
+- Top hold: -11.7 ps at FF on six endpoints (S14), the worst the second stage of
+  the core reset synchronizer. The ECO's leaf step gave it and core_released, two
+  slow pins of a grid ingest branch leaf, a clock buffer of their own, and the
+  ECO's hold repair, with all three corners loaded, read +5.4 ps there where one
+  corner a session reads -11.7 ps. Missed by the ECOs of S9, T10 and S13 on the
+  flow's extraction and by T12 in sign-off's frame.
+- Top pin slew: 4 pins over 0.32 ns at SS, worst 0.365 ns at wire16106/A (S14;
+  55 in S13), buffers on scan input nets of about 170 um from the north edge under
+  the false path from scan_in. The ECO's repair_design left them although its
+  session read the same parasitics; why is not established.
+- Top port register skew: 88.4 ps at SS against 44.4 ps on 40 of 318 port
+  registers (S14; 40.9 ps in S13), since the ECO's leaf step put clock buffers
+  ahead of 40 clock pins of the grid ingest branch and nothing brought them back
+  to the others' arrival. The AXI leaf's clock slew (146.2 ps in S13) is mended.
+- Flat timing misses setup by 17.5 ps at SS on 45 endpoints, the worst at the
+  source stream's input, and hold by 11.7 ps at FF on S14's six endpoints (X4).
+  Every partition crossing meets. The partition clock pins spread 11.5 ps at SS
+  against the specification's 10 ps (52.0 ps before T12's leg balance).
+- The top's layout check fails on 32 top M6 shapes over partitions outside the
+  top's bands, from the ECO's route (make top-layout-check on T12; 2 in T11's ECO).
 - Model tests with two listed misses: eight equal-power sources at distinct offsets
   leave three lanes 306 to 516 units from their offsets after four iterations, and
   the CORDIC round trip is off by up to 8 units against a target of 4.
@@ -111,17 +112,18 @@ three. Open, each in signoff/pending or below:
 Release 1.0 has not been made, because the top is not signed off. The partition
 passes the release bars: `signoff run signoff/sft_part.toml --release` (R1, on the
 databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
-release run was not made, since S13 fails three checks, and `make signoff` has not
-been run from a clean checkout on these files: the databases of S11 and S13 were
-built stage by stage (runs/runs.rst, section 23), and the partition's trim was run
-on E6's database rather than after a fresh ECO.
+release run was not made, since S14 fails three checks, and `make signoff` has not
+been run from a clean checkout on these files: the databases of S11 and S14 were
+built stage by stage (runs/runs.rst, sections 23 and 25), the partition's trim was
+run on E6's database rather than after a fresh ECO, and T12's ECO and trim were
+started by hand from the recipe's own commands after a stop.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were built from E6T, T11 after its ECO, S11 and S13
-(HANDOFF PASS); nothing of them is committed.
+against the netlist. They were last built from E6T, T11 after its ECO, S11 and S13
+(HANDOFF PASS), and not again from T12 and S14; nothing of them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
