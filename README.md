@@ -10,11 +10,11 @@ source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
 control, the four streams and the AXI4-Lite registers. The partition is signed off: its sign-off run S11 and its release run R1 end
-SIGNOFF PASS. The top level is not: its sign-off run S14 ends SIGNOFF FAIL on hold
-(-11.7 ps at FF on six endpoints), four pins over the slew limit and port register
-skew (88.4 ps against 44.4 ps), while its setup and clock slew now meet, and flat
-timing (X4) misses setup by 17.5 ps at SS on the source stream's input and the same
-hold, so release 1.0 has not been made.
+SIGNOFF PASS. The top level is not: its sign-off run S14 ends SIGNOFF OPEN
+(not signed off) on hold (-11.7 ps at FF on six endpoints), four pins over the slew
+limit and port register skew (88.4 ps against 44.4 ps), while its setup (+1.8 ps at
+SS) and clock slew now meet, and flat timing (X4) misses setup by 17.5 ps at SS on
+the source stream's input and the same hold, so release 1.0 has not been made.
 
 ![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -24,7 +24,7 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
-| Top timing, same corners | slack >= 0 | setup +14.8 ps at SS; hold +20.3 / +8.2 / -11.7 ps at SS / TT / FF (6 endpoints at FF: a reset synchronizer's second stage, core_released, three scan inputs) | S14 on T12 after its trim, a1b5831 |
+| Top timing, same corners | slack >= 0 | setup +1.8 ps at SS (the output src_in_ready); hold +20.3 / +8.2 / -11.7 ps at SS / TT / FF (6 endpoints at FF: a reset synchronizer's second stage, core_released, three scan inputs) | S14 on T12 after its trim, a1b5831 |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -17.5 ps (45 endpoints; the worst at the source stream's input, whose flat reference stands 37.2 ps after the top's own), hold +20.3 ps; at FF: setup +160.9 ps, hold -11.7 ps (S14's six endpoints); every partition crossing meets, least +25.6 ps setup and +3.8 ps hold; mode shift: setup met, hold +20.3 ps at SS | X4 on S11 and S14 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
@@ -54,9 +54,9 @@ from the partitions' assertions, which since dc5408d judge nothing before six re
 edges (the failing gate-level run S4 was the reason).
 
 Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS).
-The top, sft_top, fails three checks in S14 and passes the others that had ended
-when this was written (among them slack's setup items, routing, LVS, IR drop,
-macros, grid, gate-level simulation, crossings, constraints and mutants). Its ECO
+The top, sft_top, ends SIGNOFF OPEN in S14 with 26 checks passed (among them
+routing, LVS, DRC, IR drop, levels, macros, grid, gate-level simulation, crossings,
+constraints and mutants) and three open: slack, clocks and electrical. Its ECO
 and trim now read the routed top as sign-off does (runs/runs.rst, section 25). Open,
 each in signoff/pending or below:
 
