@@ -122,8 +122,8 @@ The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at S
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were last built from E6T, T11 after its ECO, S11 and S13
-(HANDOFF PASS), and not again from T12 and S14; nothing of them is committed.
+against the netlist. They were last built from E6T, T12 after its trim, S11 and S14
+(HANDOFF PASS); nothing of them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
