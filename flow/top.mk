@@ -159,7 +159,7 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 # and .spef, without the suffix.
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl) \
+TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl fastroute.tcl post_drt.tcl) \
                    $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
@@ -184,7 +184,7 @@ top-eco-only:
 	  RUN_LOG_NAME_STEM=6_eco_extract
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco.tcl SFT_ECO_SOURCE=$(TOP_ECO_SOURCE) \
 	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_remaster.spef \
-	  RUN_LOG_NAME_STEM=6_eco
+	  SFT_ECO_BLOCKAGES=$(TOP_RESULTS)/5_1_grt.odb RUN_LOG_NAME_STEM=6_eco
 
 # The final report of the ECO's database, its extraction with via resistance
 # (flow/common/extract.tcl), the trim (flow/common/trim.tcl) on that

@@ -170,11 +170,18 @@ export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl
 # ------------------------------------------------------------------------------
 # The ECO on the routed top repairs slew, capacitance, fanout, long clock
 # leaves, setup and hold at SS, TT and FF, with this hold margin in ps
-export TOP_ECO_HOLD_MARGIN = 5
+export TOP_ECO_HOLD_MARGIN = 10
 # and setup with this margin in ps
 export TOP_ECO_SETUP_MARGIN = 5
 # and slew with this margin in percent of the limit
 export TOP_ECO_SLEW_MARGIN = 20
+# A stream's port register branch gets clock buffers while its middle arrival
+# at SS is more than this before the mean of core_clk, in ps
+export TOP_ECO_STREAM_TOLERANCE = 12
+# A net of a buffer that the repair added gets a buffer of this cell halfway
+# to its loads that stand farther than this from the driver, in um
+export TOP_ECO_WIRE_REACH  = 100
+export TOP_ECO_WIRE_BUFFER = BUFx12f_ASAP7_75t_R
 # A clock leaf gets a buffer beside its register clock pins whose slowest
 # edge over the loaded corners is above this, in ps. Sign-off's limit is 60 ps
 # at TT; the clock edges of S9 differed by 3% at most between SS and TT.

@@ -67,6 +67,26 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
+# The main route ran under blockages over the partitions' own M6 tracks
+# (pdn.tcl), which post_drt.tcl removed from the routed database. Without
+# them the route of T12's ECO put 32 top M6 shapes over partitions outside
+# the top's bands. The ECO takes the same blockages from the main route's
+# global route database, and removes them again once it has routed.
+set blockage_db [odb::dbDatabase_create]
+odb::read_db $blockage_db $::env(SFT_ECO_BLOCKAGES)
+set m6 [[ord::get_db_tech] findLayer M6]
+set blockages 0
+foreach obstruction [[[$blockage_db getChip] getBlock] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  set made [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$obstruction hasEffectiveWidth]} { $made setEffectiveWidth [$obstruction getEffectiveWidth] }
+  incr blockages
+}
+odb::dbDatabase_destroy $blockage_db
+if {!$blockages} { utl::error FLW 872 "$::env(SFT_ECO_BLOCKAGES) holds no M6 blockage" }
+utl::info FLW 873 "$blockages M6 blockages over the partitions from $::env(SFT_ECO_BLOCKAGES)"
+
 remove_fillers
 source [file join [file dirname [info script]] fastroute.tcl]
 set_routing_layers -clock M4-M8
@@ -137,6 +157,25 @@ proc sta_loads {net_name} {
   set net [get_nets -quiet [sta_name $net_name]]
   if {$net eq ""} { utl::error FLW 897 "the timer has no net $net_name" }
   return [get_pins -of_objects $net -filter "direction == input"]
+}
+# The timer's pins of a net's terminals, matched through the database, since
+# a bus bit of a partition pin (u_part7/ctl_slot[2]) is found by no pattern
+proc sta_pins {net iterms} {
+  set name [$net getName]
+  set found {}
+  foreach pattern [list [sta_name $name] $name] {
+    set found [get_nets -quiet $pattern]
+    if {[llength $found] == 1} break
+  }
+  if {[llength $found] != 1} { utl::error FLW 866 "the timer has no net $name" }
+  set pins {}
+  foreach pin [get_pins -of_objects $found] {
+    if {[sta::sta_to_db_pin $pin] in $iterms} { lappend pins $pin }
+  }
+  if {[llength $pins] != [llength $iterms]} {
+    utl::error FLW 865 "the timer has [llength $pins] of the [llength $iterms] pins asked for on $name"
+  }
+  return $pins
 }
 # The net that the buffer from insert_buffer drives. The command appends a
 # number to the names that it is given and returns the buffer, as a
@@ -211,16 +250,165 @@ while {$leg_buffers < 4 && $gap > [expr {$leg_buffers ? $step_ps / 2.0 : 10.0}]}
   incr leg_buffers
 }
 utl::info FLW 895 "$leg_buffers clock buffers on the earlier partition leg"
+# ------------------------------------------------------------------------------
+# Stream port registers
+# ------------------------------------------------------------------------------
+# Each stream's port registers hang on a branch of their own (pre_cts.tcl),
+# which the tree stage delayed to the reference register on the estimate
+# (post_cts.tcl). Routed, S14 read the source stream's port registers about
+# 40 ps before the mean arrival of core_clk at SS (570.5 ps latest, against
+# the reference register's 647.5 ps), and X4, whose reference is the mean
+# over the partitions' registers too, missed setup on the source stream's
+# input by 17.5 ps. A stream branch whose middle arrival at SS (sign-off's
+# measure: midway between early and late) is more than TOP_ECO_STREAM_TOLERANCE
+# before the mean of all registers gets a clock buffer ahead of its branch
+# buffer, one at a time.
+proc branch_registers {root} {
+  set found {}
+  set nets [list [[$root findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} { lappend found [$inst getName]; continue }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc stream_arrivals {streams} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set found [dict create mean [expr {[dict get $means slow] * 1e12}]]
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  dict for {stream members} $streams {
+    set times {}
+    foreach member $members {
+      if {[dict exists $arrival $member]} { lappend times [dict get $arrival $member] }
+    }
+    if {![llength $times]} { utl::error FLW 864 "no register of stream $stream has a clock arrival" }
+    dict set found $stream [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  return $found
+}
+set streams [dict create]
+foreach stream {grid_in src_in rpt_out res_out} {
+  set root [$block findInst clock_$stream]
+  if {$root eq "NULL"} { utl::error FLW 863 "no branch buffer clock_$stream" }
+  dict set streams $stream [branch_registers $root]
+}
+set stream_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [stream_arrivals $streams]
+  set mean [dict get $arrivals mean]
+  set early {}
+  dict for {stream members} $streams {
+    set arrival [dict get $arrivals $stream]
+    utl::info FLW 862 "stream $stream: [llength $members] port registers, middle arrival [format %.1f $arrival] ps at SS, mean of core_clk [format %.1f $mean] ps"
+    if {$mean - $arrival > $::env(TOP_ECO_STREAM_TOLERANCE)} { lappend early $stream }
+  }
+  if {![llength $early]} break
+  foreach stream $early {
+    set root [$block findInst clock_$stream]
+    lassign [$root getLocation] x y
+    insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_stream_${stream}_$stream_buffers
+    incr stream_buffers
+  }
+}
+utl::info FLW 861 "$stream_buffers clock buffers on the stream branches"
+
 repair_design_helper
 repair_clock_nets
+
+# Long wires of the repair. repair_design judges a net on the placement
+# estimate and lets one buffer drive up to its longest wire (178 um in T12);
+# the routed wire is slower. In S14 four scan input nets that T12's repair
+# had given a BUFx16f at the port still ran about 167 um to their load, and
+# read 0.365 ns at SS (0.32 ns allowed) with almost the same figure at FF,
+# since the wire's resistance sets it. Every signal net of a cell that the
+# repair added whose loads stand farther than TOP_ECO_WIRE_REACH from the
+# driver gets a buffer halfway to them, as often as it takes.
+proc pin_centre {object} {
+  set box [expr {[catch {$object getInst} inst] ? [$object getBBox] : [$inst getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+proc far_loads {net reach} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend drivers $bterm }
+  }
+  if {[llength $drivers] != 1} { return {} }
+  lassign [pin_centre [lindex $drivers 0]] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_centre $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $iterm $x $y] }
+  }
+  return [list $dx $dy $far]
+}
+set wire_buffers 0
+set reach $::env(TOP_ECO_WIRE_REACH)
+set pending {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $pending} continue
+    lappend pending $net
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lassign [far_loads $net $reach] dx dy far
+  if {![llength $far]} continue
+  set cx 0.0; set cy 0.0
+  foreach load $far {
+    set cx [expr {$cx + [lindex $load 1] / [llength $far]}]
+    set cy [expr {$cy + [lindex $load 2] / [llength $far]}]
+  }
+  # Far loads on both sides of the driver have their centre near it, where a
+  # buffer would not shorten the wire
+  if {abs($cx - $dx) + abs($cy - $dy) <= $reach} {
+    utl::warn FLW 867 "[$net getName]: [llength $far] loads farther than $reach um on more than one side of the driver, left as they are"
+    continue
+  }
+  set pins [sta_pins $net [lmap load $far { lindex $load 0 }]]
+  set made [insert_buffer -buffer_cell $::env(TOP_ECO_WIRE_BUFFER) -load_pins $pins \
+    -location [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]] \
+    -buffer_name eco_wire_$wire_buffers -net_name eco_wire_net_$wire_buffers]
+  set out [buffer_output $made]
+  utl::info FLW 868 "[$net getName]: [llength $far] loads [format %.0f [expr {abs($cx - $dx) + abs($cy - $dy)}]] um from the driver, $::buffer_made halfway"
+  lappend pending $net $out
+  incr wire_buffers
+}
+utl::info FLW 869 "$wire_buffers buffers on the repair's long wires"
 
 # Clock leaves with slow edges at their far sinks. S9 read up to 167.8 ps at
 # TT against 60 ps on 28 register clock pins: four AXI read data registers at
 # the die's south edge (two on a leaf whose buffer stands 122 um north of
 # them) and fill registers of the ingest. Every register clock pin whose
 # slowest edge over the loaded corners is above TOP_ECO_CLOCK_SLEW is
-# grouped with its leaf's other slow pins within 20 um, and each group gets a clock buffer at its
-# centre, which also takes the leaf's other pins within 10 um of the group.
+# grouped with its leaf's other slow pins within 20 um, and each group, with
+# the leaf's other pins within 10 um of it, gets a leaf buffer of its own at
+# its centre: a copy of the leaf's buffer on the same input net, so that its
+# registers keep the leaf's number of stages. Where the group holds every pin
+# of the leaf, the leaf's buffer itself moves there. T12's ECO put a buffer
+# after the leaf instead, and S14 read the grid ingest's port registers
+# 88.4 ps from the others' mean (44.4 ps allowed) and hold at FF -11.7 ps at
+# the reset synchronizer's second stage, which that buffer clocked later than
+# the first.
 proc leaf_groups {pins reach} {
   set groups {}
   foreach pin $pins {
@@ -238,7 +426,22 @@ proc leaf_groups {pins reach} {
   }
   return $groups
 }
-set clock_cell BUFx12_ASAP7_75t_L
+# The one output and the one input of a net's driving buffer; none where a
+# port, a clock gate or more than one cell drives the net
+proc buffer_terms {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  if {[llength $outputs] != 1 || [llength [$net getBTerms]]} { return {} }
+  set driver [[lindex $outputs 0] getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 1} { return {} }
+  return [list [lindex $outputs 0] [lindex $inputs 0]]
+}
 set slow_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -248,9 +451,14 @@ foreach pin [all_registers -clock_pins] {
   lassign [[$iterm getInst] getLocation] x y
   dict lappend slow_leaves [[$iterm getNet] getName] [list [get_full_name $pin] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+# Cells that the ECO moves without changing them; their nets are routed again
+set relocated {}
 set leaf_buffers 0
+set estimated {}
 dict for {net_name slow} $slow_leaves {
   set net [$block findNet $net_name]
+  set terms [buffer_terms $net]
+  lassign $terms output input
   foreach group [leaf_groups $slow 20] {
     set names [lmap member $group { lindex $member 0 }]
     set xs [lmap member $group { lindex $member 1 }]
@@ -258,25 +466,60 @@ dict for {net_name slow} $slow_leaves {
     set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
     set loads {}
-    foreach pin [sta_loads $net_name] {
-      set iterm [sta::sta_to_db_pin $pin]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr sinks
       lassign [[$iterm getInst] getLocation] x y
       set x [expr {$x / 1000.0}]; set y [expr {$y / 1000.0}]
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {$name in $names || ($x >= $x0 - 10 && $x <= $x1 + 10 && $y >= $y0 - 10 && $y <= $y1 + 10)} {
-        lappend loads $pin
+        lappend loads $iterm
       }
     }
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    set made [insert_buffer -buffer_cell $clock_cell -load_pins $loads -location [list $cx $cy] \
-      -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers]
-    [buffer_output $made] setSigType CLOCK
-    utl::info FLW 993 "leaf $net_name: [llength $group] slow of [llength $loads] clock pins behind $::buffer_made at ([format %.1f $cx], [format %.1f $cy])"
+    set site [list [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]]
+    if {![llength $terms]} {
+      # No buffer to copy: a buffer after the leaf's driver, as in T12
+      set made [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [sta_pins $net $loads] \
+        -location [list $cx $cy] -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers]
+      [buffer_output $made] setSigType CLOCK
+      set made $::buffer_made
+      utl::warn FLW 870 "clock leaf $net_name has no single buffer as its driver: $made after it"
+    } elseif {[llength $loads] == $sinks} {
+      set driver [$output getInst]
+      $driver setLocation {*}$site
+      $driver setPlacementStatus PLACED
+      lappend relocated $driver
+      set made [$driver getName]
+    } else {
+      set driver [$output getInst]
+      set made eco_clock_$leaf_buffers
+      set copy [odb::dbInst_create $block [$driver getMaster] $made]
+      $copy setLocation {*}$site
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    if {[llength $terms]} { lappend estimated $net_name [[$input getNet] getName] eco_clock_net_$leaf_buffers }
+    utl::info FLW 993 "leaf $net_name: [llength $group] slow of [llength $loads] clock pins (of $sinks) behind $made at ([format %.1f $cx], [format %.1f $cy])"
     incr leaf_buffers
   }
 }
-utl::info FLW 994 "$leaf_buffers clock buffers on [dict size $slow_leaves] slow leaves"
+# The nets that the step changed take the placement estimate, with the
+# clock wires on M5 as above
+foreach name [lsort -unique $estimated] {
+  if {[$block findNet $name] ne "NULL"} { est::estimate_parasitic_net [get_nets [sta_name $name]] }
+}
+utl::info FLW 994 "$leaf_buffers leaf buffers copied or moved on [dict size $slow_leaves] slow leaves"
 # Setup first, since the hold buffers then see the final launch and capture
 # cells. T9 left its global route's repair at -38.7 ps on the source load.
 # Removing a buffer here stopped the repair (GRT-0703), since the global
@@ -302,7 +545,7 @@ foreach inst [$block getInsts] {
 }
 
 set changed {}
-foreach inst [concat $added $resized] {
+foreach inst [concat $added $resized $relocated] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -312,22 +555,22 @@ foreach inst [concat $added $resized] {
 foreach name [dict keys $wires_before] {
   if {[$block findNet $name] eq "NULL"} { dict unset wires_before $name }
 }
-utl::info FLW 990 "[llength $added] cells added, [llength $resized] resized, [llength $changed] nets to reroute"
+utl::info FLW 990 "[llength $added] cells added, [llength $resized] resized, [llength $relocated] moved, [llength $changed] nets to reroute"
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst in $added || $inst in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {$inst in $added || $inst in $resized || $inst in $relocated || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 # New and resized cells keep a site free on either side. Without it the
 # first route of T12's ECO stopped in its second round with DRT-1231 (no
 # access point) on the scan input of a crossbar register beside new cells.
-set moved_cells [lmap inst [concat $added $resized] { get_cells [sta_name [$inst getName]] }]
+set moved_cells [lmap inst [concat $added $resized $relocated] { get_cells [sta_name [$inst getName]] }]
 set_placement_padding -instances $moved_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $moved_cells -left 0 -right 0
@@ -372,6 +615,8 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -out
   foreach pin $fresh {
     set cut [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    # A bus register's name keeps its brackets escaped in the database
+    if {$inst eq "NULL"} { set inst [$block findInst [sta_name [string range $pin 0 [expr {$cut - 1}]]]] }
     if {$inst eq "NULL"} { utl::error FLW 879 "DRT-1231 names $pin, which is on no instance" }
     set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -382,6 +627,7 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -out
   incr reroutes
 }
 
+source [file join [file dirname [info script]] post_drt.tcl]
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
