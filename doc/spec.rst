@@ -437,7 +437,15 @@ centre's net towards the west leg, which then reached its pins about 46 ps after
 the east leg at SS. The top's ECO therefore measures the mean latest arrival of
 each leg's four pins on the routed database and gives the earlier leg whole BUFx12
 buffers after its own, one at a time, while another brings the two means closer
-(T12: two buffers, 51.8 ps apart before and 3.0 ps after). All clock
+(T12: two buffers, 51.8 ps apart before and 3.0 ps after). The ECO then
+measures each stream's port registers as sign-off does, midway between early and
+late arrival at SS, and gives a stream branch whose middle arrival stands more than
+12 ps before the mean of core_clk a BUFx12 ahead of its branch buffer, one at a
+time (T13: the source stream at 582.0 ps against a mean of 607.4 ps before, 604.3
+ps after one buffer). A clock leaf whose far registers see an edge slower than 55
+ps gets a copy of its own buffer, on the same input net, beside those registers, so
+that they keep the leaf's number of stages; where they are the whole leaf, its
+buffer moves to them. All clock
 buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS. The
 partitions' registers are taken to be clocked at the pin arrival plus the middle
 of the view's minimum and maximum clock tree paths. The register branches and the

@@ -171,6 +171,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl
 # The ECO on the routed top repairs slew, capacitance, fanout, long clock
 # leaves, setup and hold at SS, TT and FF, with this hold margin in ps
 export TOP_ECO_HOLD_MARGIN = 10
+# and again at FF alone after the trim (eco_fast.tcl), with this margin in ps
+export TOP_ECO_FAST_HOLD_MARGIN = 5
 # and setup with this margin in ps
 export TOP_ECO_SETUP_MARGIN = 5
 # and slew with this margin in percent of the limit

@@ -67,25 +67,9 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-# The main route ran under blockages over the partitions' own M6 tracks
-# (pdn.tcl), which post_drt.tcl removed from the routed database. Without
-# them the route of T12's ECO put 32 top M6 shapes over partitions outside
-# the top's bands. The ECO takes the same blockages from the main route's
-# global route database, and removes them again once it has routed.
-set blockage_db [odb::dbDatabase_create]
-odb::read_db $blockage_db $::env(SFT_ECO_BLOCKAGES)
-set m6 [[ord::get_db_tech] findLayer M6]
-set blockages 0
-foreach obstruction [[[$blockage_db getChip] getBlock] getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] ne "M6"} continue
-  set made [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[$obstruction hasEffectiveWidth]} { $made setEffectiveWidth [$obstruction getEffectiveWidth] }
-  incr blockages
-}
-odb::dbDatabase_destroy $blockage_db
-if {!$blockages} { utl::error FLW 872 "$::env(SFT_ECO_BLOCKAGES) holds no M6 blockage" }
-utl::info FLW 873 "$blockages M6 blockages over the partitions from $::env(SFT_ECO_BLOCKAGES)"
+# The main route's M6 blockages over the partitions (eco_route.tcl)
+source [file join [file dirname [info script]] eco_route.tcl]
+sft_eco_blockages $block $::env(SFT_ECO_BLOCKAGES)
 
 remove_fillers
 source [file join [file dirname [info script]] fastroute.tcl]
@@ -560,24 +544,8 @@ utl::info FLW 990 "[llength $added] cells added, [llength $resized] resized, [ll
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new, resized and moved cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $added || $inst in $resized || $inst in $relocated || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-# New and resized cells keep a site free on either side. Without it the
-# first route of T12's ECO stopped in its second round with DRT-1231 (no
-# access point) on the scan input of a crossbar register beside new cells.
-set moved_cells [lmap inst [concat $added $resized $relocated] { get_cells [sta_name [$inst getName]] }]
-set_placement_padding -instances $moved_cells -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $moved_cells -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only new, resized and moved cells move (eco_route.tcl)
+sft_eco_legalize $block [concat $added $resized $relocated]
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -587,46 +555,7 @@ foreach net $changed {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Where the router still finds a pin without an access point (DRT-1231), the
-# wires of that pin's net are taken up as well and the route runs again, at
-# most twice. The router names the pin only in the log.
-proc pins_without_access {} {
-  set pins {}
-  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
-  set log [file join $::env(LOG_DIR) $stem.log]
-  if {![file exists $log]} { utl::error FLW 888 "no log $log to read DRT-1231 from" }
-  set handle [open $log]
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-    lappend pins [string map {\\[ [ \\] ]} $pin]
-  }
-  close $handle
-  return [lsort -unique $pins]
-}
-set reroutes 0
-set cleared {}
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
-  set pins [lsearch -all -inline -not -exact [pins_without_access] {}]
-  set fresh {}
-  foreach pin $pins { if {$pin ni $cleared} { lappend fresh $pin } }
-  if {$reroutes >= 2 || ![string match *DRT-1231* $message] || ![llength $fresh]} {
-    utl::error FLW 889 "detailed_route: $message"
-  }
-  foreach pin $fresh {
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    # A bus register's name keeps its brackets escaped in the database
-    if {$inst eq "NULL"} { set inst [$block findInst [sta_name [string range $pin 0 [expr {$cut - 1}]]]] }
-    if {$inst eq "NULL"} { utl::error FLW 879 "DRT-1231 names $pin, which is on no instance" }
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {$net ni $changed} { lappend changed $net }
-    lappend cleared $pin
-    utl::info FLW 878 "DRT-1231 on $pin: the wires of [$net getName] taken up"
-  }
-  incr reroutes
-}
-
+sft_eco_detailed_route $block changed
 source [file join [file dirname [info script]] post_drt.tcl]
 filler_placement $::env(FILL_CELLS)
 check_placement
