@@ -67,15 +67,10 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-# The main route's M6 blockages over the partitions (eco_route.tcl)
+# The whole top routed globally under the main route's M6 blockages over the
+# partitions (eco_route.tcl)
 source [file join [file dirname [info script]] eco_route.tcl]
-sft_eco_blockages $block $::env(SFT_ECO_BLOCKAGES)
-
-remove_fillers
-source [file join [file dirname [info script]] fastroute.tcl]
-set_routing_layers -clock M4-M8
-global_route -allow_congestion -congestion_iterations 15 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+sft_eco_global_route $block $::env(SFT_ECO_BLOCKAGES) $::env(REPORTS_DIR)/congestion_eco_start.rpt
 
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
@@ -550,16 +545,7 @@ sft_eco_legalize $block [concat $added $resized $relocated]
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-sft_eco_detailed_route $block changed
-source [file join [file dirname [info script]] post_drt.tcl]
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+sft_eco_route $block changed $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ------------------------------------------------------------------------------
 # Wires outside the ECO

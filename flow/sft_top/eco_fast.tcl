@@ -50,14 +50,8 @@ foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
 }
 utl::info FLW 856 "$violations router violations name [llength $changed] signal nets"
 
-# The whole top is routed globally first, as in the ECO, so that the
-# incremental route below sees the wires already there.
-sft_eco_blockages $block $::env(SFT_ECO_BLOCKAGES)
-remove_fillers
-source [file join [file dirname [info script]] fastroute.tcl]
-set_routing_layers -clock M4-M8
-global_route -allow_congestion -congestion_iterations 15 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_start.rpt
+# The whole top routed globally first (eco_route.tcl)
+sft_eco_global_route $block $::env(SFT_ECO_BLOCKAGES) $::env(REPORTS_DIR)/congestion_fast_start.rpt
 
 # Timing at FF in sign-off's frame
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -91,15 +85,7 @@ foreach inst $added {
 utl::info FLW 855 "[llength $added] hold buffers at FF; [llength $changed] nets to route"
 if {[llength $added]} { sft_eco_legalize $block $added }
 
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_fast.rpt
-sft_eco_detailed_route $block changed
-source [file join [file dirname [info script]] post_drt.tcl]
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+sft_eco_route $block changed $::env(REPORTS_DIR)/congestion_fast.rpt
 
 utl::info FLW 854 "router violations [expr {[llength [sft_route_violations]] / 5}], [expr {$violations}] before"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -26,6 +26,19 @@ proc sft_eco_blockages {block path} {
   utl::info FLW 873 "$blockages M6 blockages over the partitions from $path"
 }
 
+# The whole top routed globally under the M6 blockages, with the layers,
+# adjustments and overflow allowance of the main route. An incremental route
+# from the database alone sees none of the wires already there, so the whole
+# top is routed globally before an ECO starts its incremental route.
+proc sft_eco_global_route {block blockages report} {
+  sft_eco_blockages $block $blockages
+  remove_fillers
+  source [file join $::sft_eco_dir fastroute.tcl]
+  set_routing_layers -clock M4-M8
+  global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $report
+}
+set ::sft_eco_dir [file dirname [info script]]
+
 # Legalization of the cells that an ECO added, resized or moved. Every other
 # cell is locked, and the moved cells keep a site free on either side.
 # Without that room the first route of T12's ECO stopped in its second round
@@ -104,4 +117,20 @@ proc sft_route_violations {} {
   set text [read $handle]
   close $handle
   return [regexp -all -inline {violation type: [^\n]*\n\s*srcs:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+}
+
+# The route of an ECO's changed nets: their wires taken up, the incremental
+# global route ended, the detailed route, the M6 blockages removed again
+# (post_drt.tcl), fillers and supply connections
+proc sft_eco_route {block changed_name report} {
+  upvar 1 $changed_name changed
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  sft_eco_detailed_route $block changed
+  source [file join $::sft_eco_dir post_drt.tcl]
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 }

@@ -10,11 +10,11 @@ source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
 control, the four streams and the AXI4-Lite registers. The partition is signed off: its sign-off run S11 and its release run R1 end
-SIGNOFF PASS. The top level is not: its sign-off run S14 ends SIGNOFF OPEN
-(not signed off) on hold (-11.7 ps at FF on six endpoints), four pins over the slew
-limit and port register skew (88.4 ps against 44.4 ps), while its setup (+1.8 ps at
-SS) and clock slew now meet, and flat timing (X4) misses setup by 17.5 ps at SS on
-the source stream's input and the same hold, so release 1.0 has not been made.
+SIGNOFF PASS. The top level is not: its sign-off run S16 ends SIGNOFF OPEN
+(not signed off) on one check, clocks, where two port registers stand 50.9 ps from
+the mean clock arrival at SS against 44.4 ps; its slack, electrical, routing, DRC,
+LVS and IR drop checks pass. Flat timing (X5) misses setup by 20.4 ps at SS on the
+source stream's input and meets hold, so release 1.0 has not been made.
 
 ![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -24,19 +24,19 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
-| Top timing, same corners | slack >= 0 | setup +1.8 ps at SS (the output src_in_ready); hold +20.3 / +8.2 / -11.7 ps at SS / TT / FF (6 endpoints at FF: a reset synchronizer's second stage, core_released, three scan inputs) | S14 on T12 after its trim, a1b5831 |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -17.5 ps (45 endpoints; the worst at the source stream's input, whose flat reference stands 37.2 ps after the top's own), hold +20.3 ps; at FF: setup +160.9 ps, hold -11.7 ps (S14's six endpoints); every partition crossing meets, least +25.6 ps setup and +3.8 ps hold; mode shift: setup met, hold +20.3 ps at SS | X4 on S11 and S14 |
+| Top timing, same corners | slack >= 0 | setup +11.9 ps at SS (core_reset to the report buffer's clock gate), +123.6 ps at TT, +169.7 ps at FF; hold +31.9 / +21.0 / +3.9 ps at SS / TT / FF; mode shift the same or better | S16 on T13F after its trim, 4e4c4a9 |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -20.4 ps (71 endpoints, all at the source stream's inputs src_in_first and src_in_valid, whose flat reference stands 31.9 ps after the top's own), hold +21.6 ps; at FF: setup +168.3 ps, hold +3.6 ps; every partition crossing meets, least +15.0 ps setup and +7.2 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X5 on S11 and S16 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine | S13, make top-layout-check |
-| Router violations | 0 | partition 0 (E6), top 0 (T11 and its ECO T12); routing and LVS pass at both levels, DRC at the partition (S11) and at the top in S13 | S11, S13, S14 |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.98% (VDD), 1.08% (VSS) fed at the bumps; together at most 1.39% and 1.50% | S11, S14 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew met, port register skew 88.4 ps at SS (fails: 40 registers behind the ECO's leaf buffers); partition clock pins spread 11.5 ps at SS and 11.0 ps at FF (misses its target by 1.5 ps) | S11, S14, make port-budgets on S14 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 28 in the ECO and one cell slowed in the trim | P17, E6, T11, T12 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T12 |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S13, S14 |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S16, make top-layout-check on T13F |
+| Router violations | 0 | partition 0 (E6), top 0 (T13F; T13's route kept 181, which T13F rerouted); routing, DRC and LVS pass at both levels | S11, S16 |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.123% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.54% | S11, S16 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 51.7 ps at TT, port register skew 50.9 ps at SS (fails on 2 of 318 registers, u_reset_ctrl/core_released the latest); partition clock pins spread 11.4 ps at SS and 11.0 ps at FF (misses its target by 1.4 ps) | S11, S16, make port-budgets on S16 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 104 in the ECO and 33 at FF alone after it, none swapped in the trim | P17, E6, T11, T13, T13F |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T13F |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S16 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S11, S13 |
 
 ## Status
@@ -54,32 +54,28 @@ from the partitions' assertions, which since dc5408d judge nothing before six re
 edges (the failing gate-level run S4 was the reason).
 
 Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS).
-The top, sft_top, ends SIGNOFF OPEN in S14 with 26 checks passed (among them
-routing, LVS, DRC, IR drop, levels, macros, grid, gate-level simulation, crossings,
-constraints and mutants) and three open: slack, clocks and electrical. Its ECO
-and trim now read the routed top as sign-off does (runs/runs.rst, section 25). Open,
-each in signoff/pending or below:
+The top, sft_top, ends SIGNOFF OPEN in S16 with 28 checks passed (among them slack,
+electrical, routing, LVS, DRC, IR drop, levels, macros, grid, gate-level simulation,
+crossings, constraints and mutants) and one open: clocks. Its ECO reads the routed top
+as sign-off does, and a second stage repairs hold at FF with FF alone (runs/runs.rst,
+sections 25 and 27). Open, each in signoff/pending or below:
 
-- Top hold: -11.7 ps at FF on six endpoints (S14), the worst the second stage of
-  the core reset synchronizer. The ECO's leaf step gave it and core_released, two
-  slow pins of a grid ingest branch leaf, a clock buffer of their own, and the
-  ECO's hold repair, with all three corners loaded, read +5.4 ps there where one
-  corner a session reads -11.7 ps. Missed by the ECOs of S9, T10 and S13 on the
-  flow's extraction and by T12 in sign-off's frame.
-- Top pin slew: 4 pins over 0.32 ns at SS, worst 0.365 ns at wire16106/A (S14;
-  55 in S13), buffers on scan input nets of about 170 um from the north edge under
-  the false path from scan_in. The ECO's repair_design left them although its
-  session read the same parasitics; why is not established.
-- Top port register skew: 88.4 ps at SS against 44.4 ps on 40 of 318 port
-  registers (S14; 40.9 ps in S13), since the ECO's leaf step put clock buffers
-  ahead of 40 clock pins of the grid ingest branch and nothing brought them back
-  to the others' arrival. The AXI leaf's clock slew (146.2 ps in S13) is mended.
-- Flat timing misses setup by 17.5 ps at SS on 45 endpoints, the worst at the
-  source stream's input, and hold by 11.7 ps at FF on S14's six endpoints (X4).
-  Every partition crossing meets. The partition clock pins spread 11.5 ps at SS
-  against the specification's 10 ps (52.0 ps before T12's leg balance).
-- The top's layout check fails on 32 top M6 shapes over partitions outside the
-  top's bands, from the ECO's route (make top-layout-check on T12; 2 in T11's ECO).
+- Top port register skew: 50.9 ps at SS (48.4 ps at TT, 44.7 ps at FF) against
+  44.4 ps on 2 of 318 port registers, the latest u_reset_ctrl/core_released (S16;
+  88.4 ps on 40 registers in S14). The ECO's leaf step gave it and the other slow
+  pin of its grid ingest leaf a copy of their leaf buffer, 73 um east of that buffer
+  on its input net, and the grid ingest branch already stood 25.8 ps after the mean of core_clk
+  before the ECO; the ECO delays early stream branches but never speeds a late one.
+- Flat timing misses setup by 20.4 ps at SS on 71 endpoints, all at the source
+  stream's inputs (X5; 17.5 ps in X4). Its reference, the mean clock arrival over
+  every register of the flat design, stands 31.9 ps after the top's own; the ECO's
+  buffer on the source stream's branch moved its registers 22.3 ps later, and the
+  input paths grew by 29.5 ps, most likely hold buffers for their minimum delay of
+  0 ps (not traced cell by cell).
+  Hold meets in flat timing (+3.6 ps at FF) and every partition crossing meets. The
+  partition clock pins spread 11.4 ps at SS against the specification's 10 ps.
+- The ECO's long-wire step left 16 nets whose far loads stand on more than one side
+  of the driver (T13); none of them is over the slew limit in S16.
 - Model tests with two listed misses: eight equal-power sources at distinct offsets
   leave three lanes 306 to 516 units from their offsets after four iterations, and
   the CORDIC round trip is off by up to 8 units against a target of 4.
@@ -112,18 +108,18 @@ each in signoff/pending or below:
 Release 1.0 has not been made, because the top is not signed off. The partition
 passes the release bars: `signoff run signoff/sft_part.toml --release` (R1, on the
 databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
-release run was not made, since S14 fails three checks, and `make signoff` has not
-been run from a clean checkout on these files: the databases of S11 and S14 were
-built stage by stage (runs/runs.rst, sections 23 and 25), the partition's trim was
-run on E6's database rather than after a fresh ECO, and T12's ECO and trim were
-started by hand from the recipe's own commands after a stop.
+release run was not made, since S16 leaves the clocks check open, and `make signoff`
+has not been run from a clean checkout on these files: the databases of S11 and S16
+were built stage by stage (runs/runs.rst, sections 23 and 27), the partition's trim
+was run on E6's database rather than after a fresh ECO, and T13's ECO was run by
+make top-eco-only and T13F by make top-eco-fast on it, not by make top-eco.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were last built from E6T, T12 after its trim, S11 and S14
-(HANDOFF PASS); nothing of them is committed.
+against the netlist. They were last built from E6T, T13F after its trim, S11 and S16
+(HANDOFF PASS, runs/runs.rst, section 28); nothing of them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
