@@ -66,6 +66,9 @@ sections 25 and 27). Open, each in signoff/pending or below:
   pin of its grid ingest leaf a copy of their leaf buffer, 73 um east of that buffer
   on its input net, and the grid ingest branch already stood 25.8 ps after the mean of core_clk
   before the ECO; the ECO delays early stream branches but never speeds a late one.
+  The copy's stage takes 75.7 ps at SS, and the branch has three BUFx2 delay cells of
+  about 20 ps each that a next ECO could take out (one-corner timing session on S16's
+  parasitics).
 - Flat timing misses setup by 20.4 ps at SS on 71 endpoints, all at the source
   stream's inputs (X5; 17.5 ps in X4). Its reference, the mean clock arrival over
   every register of the flat design, stands 31.9 ps after the top's own; the ECO's
