@@ -180,6 +180,10 @@ export TOP_ECO_SLEW_MARGIN = 20
 # A stream's port register branch gets clock buffers while its middle arrival
 # at SS is more than this before the mean of core_clk, in ps
 export TOP_ECO_STREAM_TOLERANCE = 12
+# The ECO's repairs see the maximum delay of each core_clk stream input
+# raised by this, in ps: flat timing counts inputs from the mean clock
+# arrival over every register, which X5 read 31.9 ps after the top's own
+export TOP_ECO_FLAT_SHIFT = 32
 # A net of a buffer that the repair added gets a buffer of this cell halfway
 # to its loads that stand farther than this from the driver, in um
 export TOP_ECO_WIRE_REACH  = 100

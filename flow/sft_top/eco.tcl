@@ -387,7 +387,11 @@ utl::info FLW 869 "$wire_buffers buffers on the repair's long wires"
 # after the leaf instead, and S14 read the grid ingest's port registers
 # 88.4 ps from the others' mean (44.4 ps allowed) and hold at FF -11.7 ps at
 # the reset synchronizer's second stage, which that buffer clocked later than
-# the first.
+# the first. A copy stands halfway between its input net's driver and the
+# group's centre, so that the wire splits in two: T13 put the copy at the
+# centre, and its stage in front of u_reset_ctrl/core_released took 75.7 ps
+# at SS on an input wire of about 98 um from clkbuf_1_1_0_core_clk_grid_in,
+# which left that register 50.9 ps after the mean in S16.
 proc leaf_groups {pins reach} {
   set groups {}
   foreach pin $pins {
@@ -420,6 +424,14 @@ proc buffer_terms {net} {
   }
   if {[llength $inputs] != 1} { return {} }
   return [list [lindex $outputs 0] [lindex $inputs 0]]
+}
+# The centre of a net's driver, a cell or a port, in um
+proc input_driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_centre $iterm] }
+  }
+  foreach bterm [$net getBTerms] { return [pin_centre $bterm] }
+  utl::error FLW 874 "[$net getName] has no driver"
 }
 set slow_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -477,7 +489,10 @@ dict for {net_name slow} $slow_leaves {
       set driver [$output getInst]
       set made eco_clock_$leaf_buffers
       set copy [odb::dbInst_create $block [$driver getMaster] $made]
-      $copy setLocation {*}$site
+      lassign [input_driver_centre [$input getNet]] px py
+      set cx [expr {($px + $cx) / 2.0}]
+      set cy [expr {($py + $cy) / 2.0}]
+      $copy setLocation [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
       $copy setPlacementStatus PLACED
       set copy_net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
       $copy_net setSigType CLOCK
@@ -503,8 +518,36 @@ utl::info FLW 994 "$leaf_buffers leaf buffers copied or moved on [dict size $slo
 # cells. T9 left its global route's repair at -38.7 ps on the source load.
 # Removing a buffer here stopped the repair (GRT-0703), since the global
 # route holds no route for the routed top's nets.
+#
+# Flat timing counts the stream inputs from the mean clock arrival over every
+# register, the partitions' included, which X5 read 31.9 ps after the top's
+# own mean at SS (645.7 against 613.8 ps); there the source stream's
+# src_in_first and src_in_valid missed setup by 20.4 ps into the load
+# registers, through a hold buffer of 53.8 ps at SS (hold465, a BUFx2 on
+# 35 um of wire) that the input's 0 ps minimum needs at FF only on the
+# shorter paths to u_srcload/load_addr. Both repairs therefore see each
+# core_clk stream input's maximum delay of the top's func SDC raised by
+# TOP_ECO_FLAT_SHIFT: setup is repaired in the later frame, and hold buffers
+# go where they leave that setup, off the shared input wire. The minimum
+# delays stay, and the SDC is read again after the repairs.
+proc stream_input_delays {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set found [regexp -all -inline -line \
+    {^set_input_delay\s+\{\*\}\$core_edge\s+-max\s+([0-9.]+)\s+(\[get_ports -filter "direction == input"\s+[^\]]+\])\s*$} $text]
+  if {[llength $found] != 9} { utl::error FLW 875 "$sdc: [expr {[llength $found] / 3}] stream input maximum delays, 3 expected" }
+  return $found
+}
+foreach {line delay ports} [stream_input_delays $::env(TOP_FUNC_SDC)] {
+  set delay [expr {$delay + $::env(TOP_ECO_FLAT_SHIFT)}]
+  set_input_delay {*}$core_edge -max $delay [eval [string range $ports 1 end-1]]
+  utl::info FLW 876 "[string range $ports 1 end-1]: maximum input delay $delay ps in the repairs"
+}
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
