@@ -98,8 +98,11 @@ u_part3). T12's ECO balanced the two legs of the partition clock distribution, s
 the pins' early arrival at SS spans 314.5 to 326.0 ps, a spread of 11.5 ps against
 the specification's 10 ps (52.0 ps in T11); on T13F (make port-budgets on S16) it
 spans 314.2 to 325.6 ps at SS and 200.5 to 211.5 ps at FF. The T12 columns were
-not derived again for T13F: that run of make port-budgets reported 310 drivers
-without parasitics in each session, which was not followed up.
+not derived again for T13F. That run of make port-budgets reported 310 drivers
+without parasitics in each session; the script now lists them, and on S16 they are
+the outputs of the tree builder's 274 dummy load cells (clkload*) and 36 AXI input
+bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address bits), none
+of them on a crossing.
 
 The top's own ports, the clock latencies and the skew between the partitions'
 clock pins, from the same run, are given in section 3.1.

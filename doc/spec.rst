@@ -443,9 +443,15 @@ late arrival at SS, and gives a stream branch whose middle arrival stands more t
 12 ps before the mean of core_clk a BUFx12 ahead of its branch buffer, one at a
 time (T13: the source stream at 582.0 ps against a mean of 607.4 ps before, 604.3
 ps after one buffer). A clock leaf whose far registers see an edge slower than 55
-ps gets a copy of its own buffer, on the same input net, beside those registers, so
-that they keep the leaf's number of stages; where they are the whole leaf, its
-buffer moves to them. All clock
+ps gets a copy of its own buffer, on the same input net, so that they keep the
+leaf's number of stages; the copy stands halfway between the input net's driver and
+those registers, so that the long wire splits in two (T13 put it beside the
+registers, and its stage took 75.7 ps at SS on about 98 um of input wire). Where
+they are the whole leaf, its buffer moves to them. The ECO's setup and hold repairs
+see each core_clk stream input's maximum delay 32 ps later than the SDC gives it,
+since flat timing counts the inputs from the mean arrival over every register,
+which X5 read 31.9 ps after the top's own mean at SS; hold buffers then stay off
+the input wire that the longer paths share. All clock
 buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS. The
 partitions' registers are taken to be clocked at the pin arrival plus the middle
 of the view's minimum and maximum clock tree paths. The register branches and the

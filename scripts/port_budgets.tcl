@@ -101,7 +101,7 @@ if {$divider ne "/"} {
 }
 read_spef $spef
 
-report_parasitic_annotation > [file join $out_dir annotation.rpt]
+report_parasitic_annotation -report_unannotated > [file join $out_dir annotation.rpt]
 set handle [open [file join $out_dir annotation.rpt]]
 set annotation [read $handle]
 close $handle
