@@ -444,9 +444,11 @@ late arrival at SS, and gives a stream branch whose middle arrival stands more t
 time (T13: the source stream at 582.0 ps against a mean of 607.4 ps before, 604.3
 ps after one buffer). A clock leaf whose far registers see an edge slower than 55
 ps gets a copy of its own buffer, on the same input net, so that they keep the
-leaf's number of stages; the copy stands halfway between the input net's driver and
-those registers, so that the long wire splits in two (T13 put it beside the
-registers, and its stage took 75.7 ps at SS on about 98 um of input wire). Where
+leaf's number of stages. A copy that drives at most four clock pins stands halfway
+between the input net's driver and those registers, so that the long wire splits in
+two (T13 put it beside two registers, and its stage took 75.7 ps at SS on about 98
+um of input wire); a larger group is a load of its own and keeps its copy beside it
+(T14 put a copy for 16 registers halfway, and they stood 6.6 ps later). Where
 they are the whole leaf, its buffer moves to them. The ECO's setup and hold repairs
 see each core_clk stream input's maximum delay 32 ps later than the SDC gives it,
 since flat timing counts the inputs from the mean arrival over every register,

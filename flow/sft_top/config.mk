@@ -192,5 +192,8 @@ export TOP_ECO_WIRE_BUFFER = BUFx12f_ASAP7_75t_R
 # edge over the loaded corners is above this, in ps. Sign-off's limit is 60 ps
 # at TT; the clock edges of S9 differed by 3% at most between SS and TT.
 export TOP_ECO_CLOCK_SLEW = 55
+# A leaf buffer's copy that drives at most this many clock pins stands halfway
+# between its input net's driver and those pins; a larger one beside them
+export TOP_ECO_COPY_HALFWAY = 4
 # The ECO's detailed route stops after this many rounds
 export TOP_ECO_ROUTE_ITERATIONS = 24

@@ -387,11 +387,15 @@ utl::info FLW 869 "$wire_buffers buffers on the repair's long wires"
 # after the leaf instead, and S14 read the grid ingest's port registers
 # 88.4 ps from the others' mean (44.4 ps allowed) and hold at FF -11.7 ps at
 # the reset synchronizer's second stage, which that buffer clocked later than
-# the first. A copy stands halfway between its input net's driver and the
-# group's centre, so that the wire splits in two: T13 put the copy at the
-# centre, and its stage in front of u_reset_ctrl/core_released took 75.7 ps
-# at SS on an input wire of about 98 um from clkbuf_1_1_0_core_clk_grid_in,
-# which left that register 50.9 ps after the mean in S16.
+# the first. A copy that drives at most TOP_ECO_COPY_HALFWAY clock pins
+# stands halfway between its input net's driver and the group's centre, so
+# that the long wire splits in two: T13 put every copy at the centre, and the
+# stage in front of u_reset_ctrl/core_released, two pins at the end of about
+# 98 um of input wire from clkbuf_1_1_0_core_clk_grid_in, took 75.7 ps at SS,
+# which left that register 50.9 ps after the mean in S16. A larger group is a
+# load of its own and keeps its copy beside it: T14 put every copy halfway,
+# and the 16 grid ingest registers behind eco_clock_2 then stood 44.2 ps after
+# the mean at SS (37.6 ps with the copy beside them in T13).
 proc leaf_groups {pins reach} {
   set groups {}
   foreach pin $pins {
@@ -489,9 +493,11 @@ dict for {net_name slow} $slow_leaves {
       set driver [$output getInst]
       set made eco_clock_$leaf_buffers
       set copy [odb::dbInst_create $block [$driver getMaster] $made]
-      lassign [input_driver_centre [$input getNet]] px py
-      set cx [expr {($px + $cx) / 2.0}]
-      set cy [expr {($py + $cy) / 2.0}]
+      if {[llength $loads] <= $::env(TOP_ECO_COPY_HALFWAY)} {
+        lassign [input_driver_centre [$input getNet]] px py
+        set cx [expr {($px + $cx) / 2.0}]
+        set cy [expr {($py + $cy) / 2.0}]
+      }
       $copy setLocation [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
       $copy setPlacementStatus PLACED
       set copy_net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
