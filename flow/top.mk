@@ -159,7 +159,7 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 # and .spef, without the suffix.
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl eco_route.tcl eco_fast.tcl fastroute.tcl post_drt.tcl) \
+TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl eco_route.tcl eco_fast.tcl eco_slew.tcl fastroute.tcl post_drt.tcl) \
                    $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
@@ -187,9 +187,12 @@ top-eco-only:
 	  SFT_ECO_ODB=$(TOP_ECO_RESULTS)/6_0_remaster.odb SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_remaster.spef \
 	  SFT_ECO_BLOCKAGES=$(TOP_RESULTS)/5_1_grt.odb RUN_LOG_NAME_STEM=6_eco
 
-# Hold at FF with FF alone, and the router's last violations, on the ECO's
+# The pins near the slew limit at SS (eco_slew.tcl), then hold at FF with FF
+# alone, those pins' drivers and the router's last violations, on the ECO's
 # database after its trim (eco_fast.tcl), then the ECO's finish again
 top-eco-fast:
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco_slew.tcl CORNERS=slow \
+	  SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef RUN_LOG_NAME_STEM=6_eco_slew
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco_fast.tcl CORNERS=fast \
 	  SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef SFT_ECO_BLOCKAGES=$(TOP_RESULTS)/5_1_grt.odb \
 	  RUN_LOG_NAME_STEM=6_eco_fast

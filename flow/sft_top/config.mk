@@ -173,6 +173,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl
 export TOP_ECO_HOLD_MARGIN = 10
 # and again at FF alone after the trim (eco_fast.tcl), with this margin in ps
 export TOP_ECO_FAST_HOLD_MARGIN = 5
+# and resizes the driver of each pin within this of the slew limit at SS, in ps
+export TOP_ECO_FAST_SLEW_MARGIN = 10
 # and setup with this margin in ps
 export TOP_ECO_SETUP_MARGIN = 5
 # and slew with this margin in percent of the limit

@@ -75,15 +75,57 @@ set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} { lappend added $inst }
 }
-foreach inst $added {
+
+# Slew at SS: each driver that eco_slew.tcl found within its margin of the
+# limit becomes the smallest cell of its kind and flavor with at least twice
+# its drive, and its nets are routed again
+proc stronger_master {master} {
+  if {![regexp {^([A-Z0-9]+)x(\d+)(p\d+)?(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fraction fast flavor]} { return "" }
+  set drive [expr {$drive + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavor] {
+    set name [get_property $cell name]
+    if {![regexp "^${kind}x(\\d+)(p\\d+)?(f?)_ASAP7_75t_$flavor\$" $name -> other other_fraction]} continue
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $name]} { set excluded 1 } }
+    if {$excluded} continue
+    set other [expr {$other + ($other_fraction eq "" ? 0 : 0.5)}]
+    if {$other >= 2 * $drive && $other < $best_drive} { set best $name; set best_drive $other }
+  }
+  return $best
+}
+set slew_file $::env(RESULTS_DIR)/eco_slew_pins.txt
+if {![file exists $slew_file]} { utl::error FLW 849 "no $slew_file from eco_slew.tcl" }
+set handle [open $slew_file]
+set resized {}
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line pin slew driver
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $driver]] }
+  if {$inst eq "NULL"} { utl::error FLW 848 "eco_slew_pins.txt names $driver, which is no instance" }
+  if {$inst in $resized} continue
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    utl::warn FLW 847 "$pin: $slew ps at SS behind $driver ($master), which has no stronger cell of its kind"
+    continue
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $stronger
+  lappend resized $inst
+  utl::info FLW 846 "$pin: $slew ps at SS, $driver from $master to $stronger"
+}
+close $handle
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $changed} continue
     lappend changed $net
   }
 }
-utl::info FLW 855 "[llength $added] hold buffers at FF; [llength $changed] nets to route"
-if {[llength $added]} { sft_eco_legalize $block $added }
+utl::info FLW 855 "[llength $added] hold buffers at FF, [llength $resized] drivers resized for slew at SS; [llength $changed] nets to route"
+if {[llength $added] || [llength $resized]} { sft_eco_legalize $block [concat $added $resized] }
 
 sft_eco_route $block changed $::env(REPORTS_DIR)/congestion_fast.rpt
 

@@ -1,0 +1,59 @@
+# ==============================================================================
+# eco_slew.tcl
+# Pins near the slew limit at SS on the routed top after its trim, for the
+# fast stage (eco_fast.tcl)
+# ==============================================================================
+
+# The ECO repairs slew on its own reading of the nets that it did not change,
+# the main route's extraction. Its route and the fast stage's can still move
+# such a net: T14F's trim read u_axi_regs/_442_/B2 at 327.7 ps at SS against
+# the Liberty's 320 ps, at the end of about 110 um of wire from a BUFx2 that
+# the placement's repair had put there (net13144, 28.1 fF; 23.9 fF and
+# 275 ps in T13F), and the trim's threshold voltage swap had no SLVT cell to
+# offer, since the top uses RVT and LVT only. This session reads the trimmed
+# database with SS alone, sign-off's constraints of mode func and the
+# extraction of flow/common/extract.tcl, and writes every pin whose slew is
+# within TOP_ECO_FAST_SLEW_MARGIN of the limit, with its net's driver, to
+# eco_slew_pins.txt, which the fast stage reads.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. common read_spef.tcl]
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+sft_plain_names
+sft_read_spef $::env(SFT_ECO_SPEF)
+set ::clock_tree_built 1
+source $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# The Liberty's limit, 320 ps at SS for every ASAP7 cell, lowered by the
+# margin for this report only
+set limit 320
+set_max_transition [expr {$limit - $::env(TOP_ECO_FAST_SLEW_MARGIN)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+
+set path $::env(RESULTS_DIR)/eco_slew_pins.txt
+set handle [open $path.part w]
+puts $handle "# pin slew_ps driver (eco_slew.tcl, SS, within $::env(TOP_ECO_FAST_SLEW_MARGIN) ps of $limit ps)"
+set pins 0
+foreach line [split $report "\n"] {
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]]} continue
+  lassign $line name - slew
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} { utl::error FLW 851 "$name is over the slew margin on no net" }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    utl::warn FLW 852 "$name ([format %.1f $slew] ps): its net has no single cell driver, left as it is"
+    continue
+  }
+  set driver [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+  puts $handle "$name [format %.1f $slew] $driver"
+  utl::info FLW 853 "$name: [format %.1f $slew] ps at SS, driver $driver"
+  incr pins
+}
+close $handle
+file rename -force $path.part $path
+utl::info FLW 850 "$pins pins within $::env(TOP_ECO_FAST_SLEW_MARGIN) ps of the slew limit at SS"
