@@ -68,7 +68,18 @@ global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
 set_dont_use $::env(DONT_USE_CELLS)
+# The stream inputs' hold stays as the ECO repaired it, with the three
+# corners loaded and their setup seen in flat timing's frame (eco.tcl): their
+# port registers' branches have no clock gate, so the ECO's reading at FF
+# holds. With FF alone this repair has no setup at SS to respect, and on
+# T14 it put two BUFx2 on the input wire of src_in_first (hold562 at the
+# port, 52.5 ps at SS, and hold531), which X6 read as 26.2 ps of setup
+# missed at SS in flat timing. Their hold checks are set aside for this
+# repair only; sign-off's constraints have no such exception.
+set stream_inputs [get_ports -filter "direction == input" {grid_in_* src_in_* rpt_out_* res_out_*}]
+set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $::env(TOP_ECO_FAST_HOLD_MARGIN) -verbose
+reset_path -hold -from $stream_inputs
 report_worst_slack -min
 
 set added {}

@@ -42,7 +42,15 @@ set pins 0
 foreach line [split $report "\n"] {
   if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]]} continue
   lassign $line name - slew
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  # A port of the top prints without an instance
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    utl::error FLW 845 "$name, over the slew margin, is no pin or port"
+  }
   if {$net eq ""} { utl::error FLW 851 "$name is over the slew margin on no net" }
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
