@@ -79,7 +79,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set stream_inputs [get_ports -filter "direction == input" {grid_in_* src_in_* rpt_out_* res_out_*}]
 set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $::env(TOP_ECO_FAST_HOLD_MARGIN) -verbose
-reset_path -hold -from $stream_inputs
+unset_path_exceptions -hold -from $stream_inputs
 report_worst_slack -min
 
 set added {}
