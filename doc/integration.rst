@@ -64,7 +64,7 @@ port-budgets on the outputs of S14 with the views of E6T: for an input the data'
 arrival at the pin after that mean arrival, at SS for the maximum and at FF for the
 minimum; for an output the time from the pin to the top's capturing register, setup
 included, at SS. The flat columns give the worst crossing of the interface in flat
-timing X5 on T13F, setup in mode func at SS and hold at FF, with every partition's netlist
+timing X7 on T14H, setup in mode func at SS and hold at FF, with every partition's netlist
 and extracted parasitics.
 
 .. table::
@@ -73,15 +73,15 @@ and extracted parasitics.
    Interface       Dir  Max  Min  Top path of the worst pin (T12)                   T12 SS   T12 FF   Flat   Flat
                                                                                                       setup  hold
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   bank_req\_\*    in   560  5    u_xbar forward register to u_part4                435.4    -22.1    157.2  51.6
-   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 457.5    -27.9    115.9  53.3
-   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             650.0    -        50.8   96.4
-   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            656.6    -        65.2   110.4
-   grid inputs     in   675  5    u_write_bus to u_part3                            672.5    -18.5    15.0   8.0
-   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             586.4    -        187.8  73.9
-   src\_\*         in   635  15   u_write_bus to u_part3                            623.2    -5.2     50.6   51.8
-   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      698.2    -18.5    54.2   7.2
-   sts\_\*         out  425  -55  u_part3 to the u_report buffer                    373.0    -        237.1  48.4
+   bank_req\_\*    in   560  5    u_xbar forward register to u_part4                435.4    -22.1    156.5  51.3
+   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 457.5    -27.9    118.4  52.7
+   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             650.0    -        59.2   96.6
+   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            656.6    -        65.1   111.2
+   grid inputs     in   675  5    u_write_bus to u_part3                            672.5    -18.5    19.7   8.8
+   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             586.4    -        186.6  74.6
+   src\_\*         in   635  15   u_write_bus to u_part3                            623.2    -5.2     57.8   46.2
+   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      698.2    -18.5    57.5   6.6
+   sts\_\*         out  425  -55  u_part3 to the u_report buffer                    373.0    -        234.8  56.3
    scan_in         in   535  65   none in mode func                                 -        -        -      -
    scan_out        out  425  -5   none in mode func                                 -        -        -      -
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
@@ -91,14 +91,15 @@ T9 (specification, port budgets). T12 meets every input maximum but that of the
 control inputs, which arrive 68.2 ps after theirs at SS; the crossbar's read data
 outputs need 25.0 ps more than their maximum; and the crossbar, grid, source and
 control inputs arrive up to 27.9 ps before their minimum at FF. The partition's own
-slack beyond its budgets covers every one of these: in flat timing X5 on T13F
-every partition crossing meets, the least by +15.0 ps of setup (the grid inputs of
-u_part3, +25.6 ps in X4 on T12) and +7.2 ps of hold (the control reset into
-u_part3). T12's ECO balanced the two legs of the partition clock distribution, so
+slack beyond its budgets covers every one of these: in flat timing X7 on T14H
+every partition crossing meets, the least by +19.7 ps of setup (the grid inputs of
+u_part3; +15.0 ps in X5 on T13F, +25.6 ps in X4 on T12) and +6.6 ps of hold (the
+control inputs; +7.2 ps in X5). T12's ECO balanced the two legs of the partition clock distribution, so
 the pins' early arrival at SS spans 314.5 to 326.0 ps, a spread of 11.5 ps against
 the specification's 10 ps (52.0 ps in T11); on T13F (make port-budgets on S16) it
-spans 314.2 to 325.6 ps at SS and 200.5 to 211.5 ps at FF. The T12 columns were
-not derived again for T13F. That run of make port-budgets reported 310 drivers
+spans 314.2 to 325.6 ps at SS and 200.5 to 211.5 ps at FF, and on T14H (make
+port-budgets on S18) 314.4 to 325.8 ps at SS and 200.6 to 211.7 ps at FF. The T12
+columns were not derived again for T13F or T14H. That run of make port-budgets reported 310 drivers
 without parasitics in each session; the script now lists them, and on S16 they are
 the outputs of the tree builder's 274 dummy load cells (clkload*) and 36 AXI input
 bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address bits), none

@@ -453,7 +453,12 @@ they are the whole leaf, its buffer moves to them. The ECO's setup and hold repa
 see each core_clk stream input's maximum delay 32 ps later than the SDC gives it,
 since flat timing counts the inputs from the mean arrival over every register,
 which X5 read 31.9 ps after the top's own mean at SS; hold buffers then stay off
-the input wire that the longer paths share. All clock
+the input wire that the longer paths share. A fast stage after the ECO's trim resizes
+the driver of every pin within 10 ps of the 320 ps slew limit at SS to the next cell
+of its kind with twice the drive, and repairs hold at FF with FF alone, where several
+loaded corners hide misses behind the report buffer's clock gate; it leaves the
+stream inputs' hold as the ECO repaired it, since with FF alone it sees no setup at
+SS. All clock
 buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS. The
 partitions' registers are taken to be clocked at the pin arrival plus the middle
 of the view's minimum and maximum clock tree paths. The register branches and the

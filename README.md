@@ -9,12 +9,12 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. The partition is signed off: its sign-off run S11 and its release run R1 end
-SIGNOFF PASS. The top level is not: its sign-off run S16 ends SIGNOFF OPEN
-(not signed off) on one check, clocks, where two port registers stand 50.9 ps from
-the mean clock arrival at SS against 44.4 ps; its slack, electrical, routing, DRC,
-LVS and IR drop checks pass. Flat timing (X5) misses setup by 20.4 ps at SS on the
-source stream's input and meets hold, so release 1.0 has not been made.
+control, the four streams and the AXI4-Lite registers. Both levels are signed off: the partition's sign-off run S11 and its release
+run R1, and the top level's sign-off run S18 (at aa86945, on T14H), end SIGNOFF PASS.
+Flat timing (X7, the project's own check) still misses setup by 2.2 ps at SS on one
+endpoint of the source stream's input and meets hold; `make signoff` has not yet run
+from a clean checkout to its end, and the top's release run has not been made, so
+release 1.0 has not been made.
 
 ![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -24,19 +24,19 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
-| Top timing, same corners | slack >= 0 | setup +11.9 ps at SS (core_reset to the report buffer's clock gate), +123.6 ps at TT, +169.7 ps at FF; hold +31.9 / +21.0 / +3.9 ps at SS / TT / FF; mode shift the same or better | S16 on T13F after its trim, 4e4c4a9 |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -20.4 ps (71 endpoints, all at the source stream's inputs src_in_first and src_in_valid, whose flat reference stands 31.9 ps after the top's own), hold +21.6 ps; at FF: setup +168.3 ps, hold +3.6 ps; every partition crossing meets, least +15.0 ps setup and +7.2 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X5 on S11 and S16 |
+| Top timing, same corners | slack >= 0 | setup +12.4 ps at SS (core_reset to the report buffer's clock gate enable), +135.6 ps at TT, +181.8 ps at FF; hold +33.6 / +19.7 / +4.1 ps at SS / TT / FF; mode shift the same or better | S18 on T14H after its trim, aa86945 |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -2.2 ps on 1 endpoint (src_in_first to u_srcload/complete; the flat reference stands 33.8 ps after the top's own), hold +21.6 ps; at FF: setup +177.7 ps, hold +3.6 ps; every partition crossing meets, least +19.7 ps setup and +6.6 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X7 on S11 and S18 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S16, make top-layout-check on T13F |
-| Router violations | 0 | partition 0 (E6), top 0 (T13F; T13's route kept 181, which T13F rerouted); routing, DRC and LVS pass at both levels | S11, S16 |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.123% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.54% | S11, S16 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 51.7 ps at TT, port register skew 50.9 ps at SS (fails on 2 of 318 registers, u_reset_ctrl/core_released the latest); partition clock pins spread 11.4 ps at SS and 11.0 ps at FF (misses its target by 1.4 ps) | S11, S16, make port-budgets on S16 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 104 in the ECO and 33 at FF alone after it, none swapped in the trim | P17, E6, T11, T13, T13F |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T13F |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S16 |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S18, make top-layout-check on T14H |
+| Router violations | 0 | partition 0 (E6), top 0 (T14H; T14's route kept 174, which its fast stage rerouted); routing, DRC and LVS pass at both levels | S11, S18 |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.124% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.54% | S11, S18 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.4 ps at TT, port register skew 44.3 ps at SS against 44.4 ps (the latest u_ingest/fill_data[60]; 50.9 ps in S16); partition clock pins spread 11.4 ps at SS and 11.1 ps at FF (misses its target by 1.4 ps) | S11, S18, make port-budgets on S18 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 1 in the ECO and 5 at FF alone after it (T13: 104 and 33), none swapped in the trim | P17, E6, T11, T14, T14H |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T14H |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S18 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S11, S13 |
 
 ## Status
@@ -53,32 +53,36 @@ RTL freeze is declared at commit 5190f8b, the last commit that changed rtl/ apar
 from the partitions' assertions, which since dc5408d judge nothing before six reset
 edges (the failing gate-level run S4 was the reason).
 
-Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS).
-The top, sft_top, ends SIGNOFF OPEN in S16 with 28 checks passed (among them slack,
-electrical, routing, LVS, DRC, IR drop, levels, macros, grid, gate-level simulation,
-crossings, constraints and mutants) and one open: clocks. Its ECO reads the routed top
-as sign-off does, and a second stage repairs hold at FF with FF alone (runs/runs.rst,
-sections 25 and 27). Open, each in signoff/pending or below:
+Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS), and
+the top, sft_top (S18, SIGNOFF PASS with 29 checks passed; S17 before it failed
+electrical alone, one pin at 0.3277 ns at SS). The top's ECO reads the routed top as
+sign-off does, with the stream inputs in flat timing's frame, and a fast stage
+resizes drivers near the slew limit at SS and repairs hold at FF with FF alone
+(runs/runs.rst, section 29). Open, each with its best figure:
 
-- Top port register skew: 50.9 ps at SS (48.4 ps at TT, 44.7 ps at FF) against
-  44.4 ps on 2 of 318 port registers, the latest u_reset_ctrl/core_released (S16;
-  88.4 ps on 40 registers in S14). The ECO's leaf step gave it and the other slow
-  pin of its grid ingest leaf a copy of their leaf buffer, 73 um east of that buffer
-  on its input net, and the grid ingest branch already stood 25.8 ps after the mean of core_clk
-  before the ECO; the ECO delays early stream branches but never speeds a late one.
-  The copy's stage takes 75.7 ps at SS, and the branch has three BUFx2 delay cells of
-  about 20 ps each that a next ECO could take out (one-corner timing session on S16's
-  parasitics).
-- Flat timing misses setup by 20.4 ps at SS on 71 endpoints, all at the source
-  stream's inputs (X5; 17.5 ps in X4). Its reference, the mean clock arrival over
-  every register of the flat design, stands 31.9 ps after the top's own; the ECO's
-  buffer on the source stream's branch moved its registers 22.3 ps later, and the
-  input paths grew by 29.5 ps, most likely hold buffers for their minimum delay of
-  0 ps (not traced cell by cell).
-  Hold meets in flat timing (+3.6 ps at FF) and every partition crossing meets. The
-  partition clock pins spread 11.4 ps at SS against the specification's 10 ps.
+- Flat timing misses setup by 2.2 ps at SS on one endpoint, src_in_first to
+  u_srcload/complete (X7; -26.2 ps on 48 in X6, -20.4 ps on 71 in X5). Flat timing
+  counts inputs from the mean over every register, 33.8 ps after the top's own,
+  and the ECO repairs the stream inputs 32 ps later than their SDC; the path keeps
+  one hold buffer (hold531, 29.2 ps at SS) that the ECO's hold step inserted, since
+  that step keeps setup at or above 0 ps, not above the setup margin. Hold meets in
+  flat timing (+3.6 ps at FF) and every partition crossing meets.
+- `make signoff` has not run to its end from a clean checkout: two starts in this
+  round were stopped to take the changes that S17 and X6 called for (runs/runs.rst,
+  section 29). S18's databases come from T14 (make top-eco-only and its finish at
+  a4c36d9) and T14H (make top-eco-fast at 96b8638 on T14 after its trim), not from
+  one make top-eco at one commit: T14's leaf copies all stand halfway, where the
+  current rule keeps a copy for more than four pins beside its registers, so the port
+  register skew of S18 (44.3 ps against 44.4 ps) has little margin.
+- The partition clock pins spread 11.4 ps at SS against the specification's 10 ps.
+- Five scan output ports reach 316.8 to 460.7 ps of slew at SS behind BUFx16f
+  drivers on long wires (T14H's slew list); the sign-off command holds ports to no
+  slew limit, since the SDC sets none, and the chip's scan pads see that edge.
 - The ECO's long-wire step left 16 nets whose far loads stand on more than one side
-  of the driver (T13); none of them is over the slew limit in S16.
+  of the driver (T13, T14); none of them is over the slew limit in S18.
+- The partition's flow stamps name the previous stage's stamp by its full path, so a
+  checkout at another path rebuilds the partition from its floorplan; the top's
+  stamps strip the paths.
 - Model tests with two listed misses: eight equal-power sources at distinct offsets
   leave three lanes 306 to 516 units from their offsets after four iterations, and
   the CORDIC round trip is off by up to 8 units against a target of 4.
@@ -103,26 +107,25 @@ sections 25 and 27). Open, each in signoff/pending or below:
   macro 1 stuck at 1 (rtl/sft_sram_256x64.sv:15), the power gate's enable stuck at 1
   (rtl/sft_lane.sv:766), the trip meter's delayed slot start inverted
   (rtl/sft_trip_meter.sv:48) and the read stream's first flag stuck at 1
-  (rtl/sft_lane_stream.sv:119) (S11, S13). The partition bench tb/sft_part_tb.sv
+  (rtl/sft_lane_stream.sv:119) (S11, S18). The partition bench tb/sft_part_tb.sv
   kills a seventh, the status reset, but extra benches do not count at a release.
 
 ## Release
 
-Release 1.0 has not been made, because the top is not signed off. The partition
-passes the release bars: `signoff run signoff/sft_part.toml --release` (R1, on the
-databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
-release run was not made, since S16 leaves the clocks check open, and `make signoff`
-has not been run from a clean checkout on these files: the databases of S11 and S16
-were built stage by stage (runs/runs.rst, sections 23 and 27), the partition's trim
-was run on E6's database rather than after a fresh ECO, and T13's ECO was run by
-make top-eco-only and T13F by make top-eco-fast on it, not by make top-eco.
+Release 1.0 has not been made. Both levels pass sign-off (S11 and S18), and the
+partition passes the release bars: `signoff run signoff/sft_part.toml --release` (R1,
+on the databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
+release run was not made, flat timing misses by 2.2 ps, and `make signoff` has not run
+from a clean checkout to its end (Status, above). The databases of S11 and S18 were
+built stage by stage (runs/runs.rst, sections 23, 27 and 29), and the partition's trim
+was run on E6's database rather than after a fresh ECO.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were last built from E6T, T13F after its trim, S11 and S16
-(HANDOFF PASS, runs/runs.rst, section 28); nothing of them is committed.
+against the netlist. They were last built from E6T, T14H after its trim, S11 and S18
+(@HANDOFF@, runs/runs.rst, section 29); nothing of them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
