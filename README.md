@@ -125,7 +125,7 @@ TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/hand
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
 against the netlist. They were last built from E6T, T14H after its trim, S11 and S18
-(@HANDOFF@, runs/runs.rst, section 29); nothing of them is committed.
+(HANDOFF PASS, runs/runs.rst, section 29); nothing of them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
 ## Tools
