@@ -16,7 +16,7 @@ endpoint of the source stream's input and meets hold; `make signoff` has not yet
 from a clean checkout to its end, and the top's release run has not been made, so
 release 1.0 has not been made.
 
-![Routed top level: eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
+![Routed top level of T13F (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands; T14H changed it only by ECO cells](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
