@@ -144,6 +144,7 @@ NOTE_TOP_DEF  ?= $(TOP_SIGNED)/6_final.def
 .PHONY: floorplan-note
 floorplan-note:
 	mkdir -p $(NOTE_DIR)
+	rm -rf $(NOTE_DIR)/flat/spef
 	for corner in SS FF; do \
 	  NOTE_STEP=timing NOTE_DIR=$(NOTE_DIR) FLAT_CORNER=$$corner FLAT_DIR=$(NOTE_DIR)/flat \
 	  FLAT_PART_OUT=$(FLAT_PART_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
