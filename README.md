@@ -26,7 +26,7 @@ The table gives each target against its latest measured figure, with the run
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
 | Top timing, same corners | slack >= 0 | setup +12.4 ps at SS (core_reset to the report buffer's clock gate enable), +135.6 ps at TT, +181.8 ps at FF; hold +33.6 / +19.7 / +4.1 ps at SS / TT / FF; mode shift the same or better | S18 on T14H after its trim, aa86945 |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -2.2 ps on 1 endpoint (src_in_first to u_srcload/complete; the flat reference stands 33.8 ps after the top's own), hold +21.6 ps; at FF: setup +177.7 ps, hold +3.6 ps; every partition crossing meets, least +19.7 ps setup and +6.6 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X7 on S11 and S18 |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +52.3 ps setup and +12.1 ps hold | S11, S13, floorplan note |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +59.2 ps setup and +12.1 ps hold | S11, S18, floorplan note (make floorplan-note on S11 and S18) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
