@@ -452,8 +452,10 @@ um of input wire); a larger group is a load of its own and keeps its copy beside
 they are the whole leaf, its buffer moves to them. The ECO's setup and hold repairs
 see each core_clk stream input's maximum delay 32 ps later than the SDC gives it,
 since flat timing counts the inputs from the mean arrival over every register,
-which X5 read 31.9 ps after the top's own mean at SS; hold buffers then stay off
-the input wire that the longer paths share. A fast stage after the ECO's trim resizes
+which X5 read 31.9 ps after the top's own mean at SS, so that hold buffers stay off
+the input wire that the longer paths share. Whether the repairs see the raised
+delays is not shown: a probe read the inputs 34.5 ps short in that frame where the
+ECO's setup repair reported no violation (runs T14 and the probe after S18). A fast stage after the ECO's trim resizes
 the driver of every pin within 10 ps of the 320 ps slew limit at SS to the next cell
 of its kind with twice the drive, and repairs hold at FF with FF alone, where several
 loaded corners hide misses behind the report buffer's clock gate; it leaves the

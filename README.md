@@ -66,7 +66,11 @@ resizes drivers near the slew limit at SS and repairs hold at FF with FF alone
   and the ECO repairs the stream inputs 32 ps later than their SDC; the path keeps
   one hold buffer (hold531, 29.2 ps at SS) that the ECO's hold step inserted, since
   that step keeps setup at or above 0 ps, not above the setup margin. Hold meets in
-  flat timing (+3.6 ps at FF) and every partition crossing meets.
+  flat timing (+3.6 ps at FF) and every partition crossing meets. It is not shown
+  that the ECO's repairs saw the raised input delays: a probe on the ECO's starting
+  database read -34.5 ps on those paths in the raised frame where T14's setup
+  repair had reported no violation, and the probe's repair stopped with signal 11
+  (runs/runs.rst, section 29).
 - `make signoff` has not run to its end from a clean checkout: two starts in this
   round were stopped to take the changes that S17 and X6 called for (runs/runs.rst,
   section 29). S18's databases come from T14 (make top-eco-only and its finish at
