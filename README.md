@@ -12,9 +12,9 @@ around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iterati
 control, the four streams and the AXI4-Lite registers. Both levels are signed off: the partition's sign-off run S11 and its release
 run R1, and the top level's sign-off run S18 (at aa86945, on T14H), end SIGNOFF PASS.
 Flat timing (X7, the project's own check) still misses setup by 2.2 ps at SS on one
-endpoint of the source stream's input and meets hold; `make signoff` has not yet run
-from a clean checkout to its end, and the top's release run has not been made, so
-release 1.0 has not been made.
+endpoint of the source stream's input and meets hold, and `make signoff` has not yet
+run from a clean checkout to its end, so release 1.0 has not been made, although both
+levels' release runs (R1, R2) end SIGNOFF PASS.
 
 ![Routed top level of T13F (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands; T14H changed it only by ECO cells](runs/sft_top_routed.png)
 
@@ -116,11 +116,12 @@ resizes drivers near the slew limit at SS and repairs hold at FF with FF alone
 
 ## Release
 
-Release 1.0 has not been made. Both levels pass sign-off (S11 and S18), and the
-partition passes the release bars: `signoff run signoff/sft_part.toml --release` (R1,
-on the databases of S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed. The top's
-release run was not made, flat timing misses by 2.2 ps, and `make signoff` has not run
-from a clean checkout to its end (Status, above). The databases of S11 and S18 were
+Release 1.0 has not been made. Both levels pass sign-off (S11 and S18) and the
+release bars: `signoff run signoff/sft_part.toml --release` (R1, on the databases of
+S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed, and `signoff run
+signoff/sft_top.toml --release` (R2, on the databases of S18 at 32d74b3) with 30. Flat
+timing misses by 2.2 ps, and `make signoff` has not run from a clean checkout to its
+end (Status, above). The databases of S11 and S18 were
 built stage by stage (runs/runs.rst, sections 23, 27 and 29), and the partition's trim
 was run on E6's database rather than after a fresh ECO.
 
