@@ -449,13 +449,17 @@ between the input net's driver and those registers, so that the long wire splits
 two (T13 put it beside two registers, and its stage took 75.7 ps at SS on about 98
 um of input wire); a larger group is a load of its own and keeps its copy beside it
 (T14 put a copy for 16 registers halfway, and they stood 6.6 ps later). Where
-they are the whole leaf, its buffer moves to them. The ECO's setup and hold repairs
-see each core_clk stream input's maximum delay 32 ps later than the SDC gives it,
-since flat timing counts the inputs from the mean arrival over every register,
-which X5 read 31.9 ps after the top's own mean at SS, so that hold buffers stay off
-the input wire that the longer paths share. Whether the repairs see the raised
-delays is not shown: a probe read the inputs 34.5 ps short in that frame where the
-ECO's setup repair reported no violation (runs T14 and the probe after S18). A fast stage after the ECO's trim resizes
+they are the whole leaf, its buffer moves to them. The ECO's setup and hold repairs,
+and the setup steps of its trim, see each core_clk stream input's maximum delay 36
+ps later than the SDC gives it (flat_frame.tcl), since flat timing counts the inputs
+from the mean arrival over every register, which X5 read 31.9 ps and X7 33.8 ps
+after the top's own mean at SS. The hold repair keeps the ECO's 5 ps setup margin
+in that frame, so that hold buffers stay off the input wire that the longer paths
+share, and the trim keeps a slower cell on those paths only where setup meets in
+that frame. The ECO logs the inputs' worst slack before and after the raise and
+stops if the raise does not show in the timer; on T14H's database at SS it read
++34.6 ps in the top's frame and -1.4 ps in the raised frame (the probe before T15).
+A fast stage after the ECO's trim resizes
 the driver of every pin within 10 ps of the 320 ps slew limit at SS to the next cell
 of its kind with twice the drive, and repairs hold at FF with FF alone, where several
 loaded corners hide misses behind the report buffer's clock gate; it leaves the

@@ -159,7 +159,7 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.sum $(TOP_STAMPS)/place.done
 # and .spef, without the suffix.
 TOP_ECO_SOURCE  ?= $(TOP_RESULTS)/6_final
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl eco_route.tcl eco_fast.tcl eco_slew.tcl fastroute.tcl post_drt.tcl) \
+TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl eco_route.tcl eco_fast.tcl eco_slew.tcl flat_frame.tcl trim_flat.sdc fastroute.tcl post_drt.tcl) \
                    $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
                    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
@@ -216,20 +216,22 @@ TOP_TRIM_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trim.tcl \
                SFT_TRIM_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef
 
 # Setup and the slew limit at SS, hold at FF, TT and SS, setup again, then
-# the kept swaps into the database with every supply pin tied.
+# the kept swaps into the database with every supply pin tied. The two setup
+# steps see the stream inputs in flat timing's frame (trim_flat.sdc).
+TOP_FLAT_TRIM_SDC = $(TOP_ROOT)/flow/sft_top/trim_flat.sdc
 .PHONY: top-trim
 top-trim:
 	rm -f $(TOP_ECO_RESULTS)/trim_swaps.txt
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/extract.tcl \
 	  SFT_EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_final.odb SFT_EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef \
 	  RUN_LOG_NAME_STEM=6_trim_extract
-	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setup CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setup
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setup CORNERS=slow SFT_TRIM_SDC=$(TOP_FLAT_TRIM_SDC) RUN_LOG_NAME_STEM=6_trim_setup
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=slew CORNERS=slow RUN_LOG_NAME_STEM=6_trim_slew
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=holdfix CORNERS=fast RUN_LOG_NAME_STEM=6_trim_hold_fast
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=typical \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib' RUN_LOG_NAME_STEM=6_trim_hold_typical
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=slow RUN_LOG_NAME_STEM=6_trim_hold_slow
-	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setupcheck CORNERS=slow RUN_LOG_NAME_STEM=6_trim_setupcheck
+	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setupcheck CORNERS=slow SFT_TRIM_SDC=$(TOP_FLAT_TRIM_SDC) RUN_LOG_NAME_STEM=6_trim_setupcheck
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=apply SFT_TRIM_SUPPLIES=1 RUN_LOG_NAME_STEM=6_trim_apply
 
 # ------------------------------------------------------------------------------

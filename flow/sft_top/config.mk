@@ -182,10 +182,12 @@ export TOP_ECO_SLEW_MARGIN = 20
 # A stream's port register branch gets clock buffers while its middle arrival
 # at SS is more than this before the mean of core_clk, in ps
 export TOP_ECO_STREAM_TOLERANCE = 12
-# The ECO's repairs see the maximum delay of each core_clk stream input
-# raised by this, in ps: flat timing counts inputs from the mean clock
-# arrival over every register, which X5 read 31.9 ps after the top's own
-export TOP_ECO_FLAT_SHIFT = 32
+# The ECO's repairs and the trim's setup steps see the maximum delay of each
+# core_clk stream input raised by this, in ps (flat_frame.tcl): flat timing
+# counts inputs from the mean clock arrival over every register, which X5
+# read 31.9 ps and X7 33.8 ps after the top's own. The 2.2 ps above X7 cover
+# the ECO's extraction against sign-off's.
+export TOP_ECO_FLAT_SHIFT = 36
 # A net of a buffer that the repair added gets a buffer of this cell halfway
 # to its loads that stand farther than this from the driver, in um
 export TOP_ECO_WIRE_REACH  = 100

@@ -525,33 +525,19 @@ utl::info FLW 994 "$leaf_buffers leaf buffers copied or moved on [dict size $slo
 # Removing a buffer here stopped the repair (GRT-0703), since the global
 # route holds no route for the routed top's nets.
 #
-# Flat timing counts the stream inputs from the mean clock arrival over every
-# register, the partitions' included, which X5 read 31.9 ps after the top's
-# own mean at SS (645.7 against 613.8 ps); there the source stream's
-# src_in_first and src_in_valid missed setup by 20.4 ps into the load
-# registers, through a hold buffer of 53.8 ps at SS (hold465, a BUFx2 on
-# 35 um of wire) that the input's 0 ps minimum needs at FF only on the
-# shorter paths to u_srcload/load_addr. Both repairs therefore see each
-# core_clk stream input's maximum delay of the top's func SDC raised by
-# TOP_ECO_FLAT_SHIFT: setup is repaired in the later frame, and hold buffers
-# go where they leave that setup, off the shared input wire. The minimum
-# delays stay, and the SDC is read again after the repairs.
-proc stream_input_delays {sdc} {
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  set found [regexp -all -inline -line \
-    {^set_input_delay\s+\{\*\}\$core_edge\s+-max\s+([0-9.]+)\s+(\[get_ports -filter "direction == input"\s+[^\]]+\])\s*$} $text]
-  if {[llength $found] != 9} { utl::error FLW 875 "$sdc: [expr {[llength $found] / 3}] stream input maximum delays, 3 expected" }
-  return $found
-}
-foreach {line delay ports} [stream_input_delays $::env(TOP_FUNC_SDC)] {
-  set delay [expr {$delay + $::env(TOP_ECO_FLAT_SHIFT)}]
-  set_input_delay {*}$core_edge -max $delay [eval [string range $ports 1 end-1]]
-  utl::info FLW 876 "[string range $ports 1 end-1]: maximum input delay $delay ps in the repairs"
-}
+# Both repairs see the stream inputs in flat timing's frame
+# (flat_frame.tcl): setup is repaired there, and the hold step keeps
+# TOP_ECO_SETUP_MARGIN of setup there too, so that its buffers go off a
+# stream input's shared wire where that would cost the input its setup. T14's
+# hold step kept setup at 0 ps alone, and X7 read hold531, a 29.2 ps BUFx2
+# in front of u_srcload's fanout from src_in_first, on the one path that
+# missed (-2.2 ps). The minimum delays stay, and the SDC is read again after
+# the repairs.
+source [file join [file dirname [info script]] flat_frame.tcl]
+sft_flat_frame $::env(TOP_FUNC_SDC) $::env(TOP_ECO_FLAT_SHIFT)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+sft_stream_input_slack $::env(TOP_FUNC_SDC) "flat timing's frame after the repairs"
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
