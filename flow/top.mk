@@ -192,7 +192,8 @@ top-eco-only:
 # database after its trim (eco_fast.tcl), then the ECO's finish again
 top-eco-fast:
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco_slew.tcl CORNERS=slow \
-	  SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef RUN_LOG_NAME_STEM=6_eco_slew
+	  SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef SFT_ECO_BLOCKAGES=$(TOP_RESULTS)/5_1_grt.odb \
+	  RUN_LOG_NAME_STEM=6_eco_slew
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/eco_fast.tcl CORNERS=fast \
 	  SFT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final_cuts.spef SFT_ECO_BLOCKAGES=$(TOP_RESULTS)/5_1_grt.odb \
 	  RUN_LOG_NAME_STEM=6_eco_fast

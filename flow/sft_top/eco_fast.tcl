@@ -1,7 +1,7 @@
 # ==============================================================================
 # eco_fast.tcl
-# Hold at FF with one corner loaded, and the router's last violations, on the
-# routed top after its ECO
+# The setup swaps at SS, hold at FF with one corner loaded, the slew drivers
+# and the router's last violations, on the routed top after its ECO
 # ==============================================================================
 
 # The ECO (eco.tcl) repairs hold with SS, TT and FF loaded together. There the
@@ -68,10 +68,30 @@ global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
 set_dont_use $::env(DONT_USE_CELLS)
+# The swaps for setup at SS that eco_slew.tcl found, first, so that the hold
+# repair sees the final cells
+set swap_file $::env(RESULTS_DIR)/eco_setup_swaps.txt
+if {![file exists $swap_file]} { utl::error FLW 841 "no $swap_file from eco_slew.tcl" }
+set handle [open $swap_file]
+set swapped {}
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 839 "eco_setup_swaps.txt names $name, which is no instance" }
+  if {[[$inst getMaster] getName] ne $old} { utl::error FLW 838 "$name is [[$inst getMaster] getName], not $old" }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $new
+  lappend swapped $inst
+}
+close $handle
+utl::info FLW 840 "[llength $swapped] cells swapped for setup at SS"
+report_worst_slack -min
 # The stream inputs' hold stays as the ECO repaired it, with the three
-# corners loaded and their setup seen in flat timing's frame (eco.tcl): their
-# port registers' branches have no clock gate, so the ECO's reading at FF
-# holds. With FF alone this repair has no setup at SS to respect, and on
+# corners loaded and their setup seen in flat timing's frame (eco.tcl), and
+# as the trim's hold step at FF then slows cells where they miss, keeping
+# only what setup allows in that frame: on T15 this repair left the source
+# stream's inputs at -4.6 ps of hold at FF, and the trim had read -26.9 ps
+# there before and +1.3 ps after its own step. With FF alone this repair has no setup at SS to respect, and on
 # T14 it put two BUFx2 on the input wire of src_in_first (hold562 at the
 # port, 52.5 ps at SS, and hold531), which X6 read as 26.2 ps of setup
 # missed at SS in flat timing. Their hold checks are set aside for this
@@ -109,7 +129,7 @@ proc stronger_master {master} {
 set slew_file $::env(RESULTS_DIR)/eco_slew_pins.txt
 if {![file exists $slew_file]} { utl::error FLW 849 "no $slew_file from eco_slew.tcl" }
 set handle [open $slew_file]
-set resized {}
+set resized $swapped
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign $line pin slew driver
@@ -135,7 +155,7 @@ foreach inst [concat $added $resized] {
     lappend changed $net
   }
 }
-utl::info FLW 855 "[llength $added] hold buffers at FF, [llength $resized] drivers resized for slew at SS; [llength $changed] nets to route"
+utl::info FLW 855 "[llength $added] hold buffers at FF, [llength $resized] cells swapped or resized for setup and slew at SS; [llength $changed] nets to route"
 if {[llength $added] || [llength $resized]} { sft_eco_legalize $block [concat $added $resized] }
 
 sft_eco_route $block changed $::env(REPORTS_DIR)/congestion_fast.rpt

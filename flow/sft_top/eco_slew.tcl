@@ -21,7 +21,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. common read_spef.tcl]
 
 read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
 sft_plain_names
+# The setup repair below swaps cells, and the router's callbacks on a swap
+# need a global route: without one the session stopped with signal 11 in
+# GlobalRouter::addDirtyNet (a probe on T15). The whole top is routed
+# globally under the main route's M6 blockages (eco_route.tcl), and the
+# placement estimate stands only for a net that the extraction does not name,
+# as in the fast stage.
+source [file join [file dirname [info script]] eco_route.tcl]
+sft_eco_global_route $block $::env(SFT_ECO_BLOCKAGES) $::env(REPORTS_DIR)/congestion_slew_start.rpt
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 sft_read_spef $::env(SFT_ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
@@ -65,3 +77,45 @@ foreach line [split $report "\n"] {
 close $handle
 file rename -force $path.part $path
 utl::info FLW 850 "$pins pins within $::env(TOP_ECO_FAST_SLEW_MARGIN) ps of the slew limit at SS"
+
+# ------------------------------------------------------------------------------
+# Setup at SS
+# ------------------------------------------------------------------------------
+# The ECO repairs setup on its own reading of the nets that it adds, the
+# placement estimate, and the routed wire can be slower: on T15's routed top
+# sign-off's frame read -10.5 ps at SS from u_report/remaining[4] to
+# u_report/rpt_out_data[19], through an ECO long-wire buffer (eco_wire_86426,
+# 133 ps on its routed wire), where the ECO had ended at +39.9 ps over its
+# three corners. Here setup is repaired at SS alone on the routed extraction,
+# with the stream inputs in flat timing's frame (flat_frame.tcl), by cell
+# swaps only, RVT to LVT and larger drives, which leave every net's wire as it
+# is. The swaps are written to eco_setup_swaps.txt as instance, old and new
+# master; the fast stage makes them, legalizes the cells that grew and routes
+# their nets, before it repairs hold at FF.
+source [file join [file dirname [info script]] flat_frame.tcl]
+sft_flat_frame $::env(TOP_FUNC_SDC) $::env(TOP_ECO_FLAT_SHIFT)
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup" -verbose
+report_worst_slack -max
+sft_stream_input_slack $::env(TOP_FUNC_SDC) "flat timing's frame after the swaps"
+
+set path $::env(RESULTS_DIR)/eco_setup_swaps.txt
+set handle [open $path.part w]
+puts $handle "# instance old_master new_master (eco_slew.tcl, setup at SS with margin $::env(TOP_ECO_SETUP_MARGIN) ps)"
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} { utl::error FLW 844 "the setup repair added $name; it may only swap cells" }
+  set master [[$inst getMaster] getName]
+  if {$master eq [dict get $masters $name]} continue
+  puts $handle [list $name [dict get $masters $name] $master]
+  incr swaps
+}
+if {[llength [$block getInsts]] != [dict size $masters]} { utl::error FLW 843 "the setup repair removed cells; it may only swap cells" }
+close $handle
+file rename -force $path.part $path
+utl::info FLW 842 "$swaps cells swapped for setup at SS"
