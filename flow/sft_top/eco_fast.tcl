@@ -94,8 +94,9 @@ report_worst_slack -min
 # there before and +1.3 ps after its own step. With FF alone this repair has
 # no setup at SS to respect, and on T14 it put two BUFx2 on the input wire
 # of src_in_first (hold562 at the port, 52.5 ps at SS, and hold531), which X6
-# read as 26.2 ps of setup missed at SS in flat timing. Their hold checks are set aside for this
-# repair only; sign-off's constraints have no such exception.
+# read as 26.2 ps of setup missed at SS in flat timing. Their hold checks
+# are set aside for this repair only; sign-off's constraints have no such
+# exception.
 set stream_inputs [get_ports -filter "direction == input" {grid_in_* src_in_* rpt_out_* res_out_*}]
 set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $::env(TOP_ECO_FAST_HOLD_MARGIN) -verbose
