@@ -68,24 +68,6 @@ global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
 set_dont_use $::env(DONT_USE_CELLS)
-# The swaps for setup at SS that eco_slew.tcl found, first, so that the hold
-# repair sees the final cells
-set swap_file $::env(RESULTS_DIR)/eco_setup_swaps.txt
-if {![file exists $swap_file]} { utl::error FLW 841 "no $swap_file from eco_slew.tcl" }
-set handle [open $swap_file]
-set swapped {}
-foreach line [split [read $handle] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name old new
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { utl::error FLW 839 "eco_setup_swaps.txt names $name, which is no instance" }
-  if {[[$inst getMaster] getName] ne $old} { utl::error FLW 838 "$name is [[$inst getMaster] getName], not $old" }
-  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $new
-  lappend swapped $inst
-}
-close $handle
-utl::info FLW 840 "[llength $swapped] cells swapped for setup at SS"
-report_worst_slack -min
 # The stream inputs' hold stays as the ECO repaired it, with the three
 # corners loaded and their setup seen in flat timing's frame (eco.tcl), and
 # as the trim's hold step at FF then slows cells where they miss, keeping
@@ -107,6 +89,26 @@ set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} { lappend added $inst }
 }
+
+# The swaps for setup at SS that eco_slew.tcl found. They come after the hold
+# repair: swapped before it, the repair stopped on EST-0104 (inconsistent
+# parasitics state) in a probe on T15. The trim's hold step at FF then slows
+# cells where a swap took hold under its margin, keeping what setup allows.
+set swap_file $::env(RESULTS_DIR)/eco_setup_swaps.txt
+if {![file exists $swap_file]} { utl::error FLW 841 "no $swap_file from eco_slew.tcl" }
+set handle [open $swap_file]
+set swapped {}
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 839 "eco_setup_swaps.txt names $name, which is no instance" }
+  if {[[$inst getMaster] getName] ne $old} { utl::error FLW 838 "$name is [[$inst getMaster] getName], not $old" }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $new
+  lappend swapped $inst
+}
+close $handle
+utl::info FLW 840 "[llength $swapped] cells swapped for setup at SS"
 
 # Slew at SS: each driver that eco_slew.tcl found within its margin of the
 # limit becomes the smallest cell of its kind and flavor with at least twice
