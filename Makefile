@@ -320,6 +320,9 @@ handoff-fault:
 # Both levels to GDS from a clean checkout, the partition's views, the sign-off
 # command at each level and the project's own checks. It takes hours.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_LOGS   := build/signoff_logs
+SIGNOFF_PART_RUN = $(SIGNOFF) run signoff/sft_part.toml -j $(CHECK_THREADS) $(SIGNOFF_RECORD)
+SIGNOFF_TOP_RUN  = $(SIGNOFF) run signoff/sft_top.toml -j $(CHECK_THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: flow signoff signoff-part signoff-top own-checks
 flow: part-eco
@@ -327,18 +330,42 @@ flow: part-eco
 	$(MAKE) top-eco
 
 signoff-part: part-eco
-	$(SIGNOFF) run signoff/sft_part.toml -j $(CHECK_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF_PART_RUN)
 
 signoff-top: flow
-	$(SIGNOFF) run signoff/sft_top.toml -j $(CHECK_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF_TOP_RUN)
 
 own-checks: flow
 	$(MAKE) part-layout-check top-layout-check scan-test flat-timing
 
-# Every step runs, and the target fails at the end if any step failed.
-signoff: flow
+# Every step runs that its inputs allow, and the target fails at the end if
+# any step failed or could not run. Steps that share no files run side by
+# side, each with its log and exit status in build/signoff_logs: the top's
+# synthesis beside the partition's flow, the partition's sign-off beside the
+# top's flow, and the layout checks and the scan test beside the top's
+# sign-off. The top's sign-off reads the partition's verdict, and flat timing
+# reads both sign-off runs, so each waits for what it reads.
+signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	beside() { step=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; }; \
+	beside top-synth $(MAKE) top-synth & synth=$$!; \
+	$(MAKE) part-eco part-views; echo $$? > $(SIGNOFF_LOGS)/part-flow.status; \
+	wait $$synth; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/part-flow.status)" = 0 ]; then \
+	  beside signoff-part $(SIGNOFF_PART_RUN) & part=$$!; \
+	  $(MAKE) top-eco; echo $$? > $(SIGNOFF_LOGS)/top-flow.status; \
+	  wait $$part; \
+	fi; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/top-flow.status 2>/dev/null)" = 0 ]; then \
+	  beside layout-scan $(MAKE) part-layout-check top-layout-check scan-test & checks=$$!; \
+	  $(SIGNOFF_TOP_RUN); echo $$? > $(SIGNOFF_LOGS)/signoff-top.status; \
+	  wait $$checks; \
+	  $(MAKE) flat-timing; echo $$? > $(SIGNOFF_LOGS)/flat-timing.status; \
+	fi; \
 	status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	for step in top-synth part-flow signoff-part top-flow signoff-top layout-scan flat-timing; do \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo "not run"); \
+	  echo "$$step: exit $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status
