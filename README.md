@@ -146,7 +146,7 @@ command counts as signed off.
 | Command | What it does |
 | --- | --- |
 | `make test` | The test command of every landing: model tests, SRAM and four-state tests, the sign-off command's lock, design, bench, coverage and mutant checks, the partition flow through global placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff` | Both levels from a clean checkout to GDS, the partition's views, a full sign-off run of each level recorded into runs/signoff.csv, and the project's own checks; it takes hours and runs outside CI |
+| `make signoff` | Both levels from a clean checkout to GDS, the partition's views, a full sign-off run of each level recorded into runs/signoff.csv, and the project's own checks, with the steps that share no files side by side (logs and exit status in build/signoff_logs); it takes hours and runs outside CI |
 | `make flow` | Both levels to GDS and the partition's views, without sign-off |
 | `make part-final`, `make top-final` | Each level's flow to its final database and GDS, stage by stage |
 | `make part-views` | The partition's abstract and its Liberty at SS, TT and FF, one corner a session |
