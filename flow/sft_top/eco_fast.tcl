@@ -97,7 +97,7 @@ report_worst_slack -min
 # setup, and src_in_data[57] with 83.2 ps. A path that carries its input alone
 # up to the register is left to the trim's hold step.
 proc input_only {pin start} {
-  set starts [all_fanin -to $pin -startpoints_only -flat]
+  set starts [get_fanin -to $pin -startpoints_only -flat]
   return [expr {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq $start}]
 }
 set margin $::env(TOP_ECO_FAST_HOLD_MARGIN)
