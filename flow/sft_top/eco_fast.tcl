@@ -109,7 +109,9 @@ for {set round 0} {$round < 4} {incr round} {
   if {![llength $ends]} break
   set loads {}
   foreach end $ends {
+    # The path's pins, from its start
     set pins [[$end path] pins]
+    if {[get_full_name [lindex $pins 0]] eq [get_full_name [get_property $end endpoint]]} { set pins [lreverse $pins] }
     set start [get_full_name [lindex $pins 0]]
     set load ""
     for {set i 0} {$i < [llength $pins] - 1} {incr i} {
