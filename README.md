@@ -9,35 +9,40 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. Both levels are signed off: the partition's sign-off run S11 and its release
-run R1, and the top level's sign-off run S18 (at aa86945, on T14H), end SIGNOFF PASS.
-Flat timing (X7, the project's own check) still misses setup by 2.2 ps at SS on one
-endpoint of the source stream's input and meets hold, and `make signoff` has not yet
-run from a clean checkout to its end, so release 1.0 has not been made, although both
-levels' release runs (R1, R2) end SIGNOFF PASS.
+control, the four streams and the AXI4-Lite registers. The partition is signed off:
+in the one `make signoff` that has run from a clean checkout to its end (at 614fa59,
+from an empty build folder), its sign-off run S19 and its release run R3 end SIGNOFF
+PASS, with the figures of S11 and R1. The top level is not signed off from the
+current flow: in the same run its sign-off S20 ends SIGNOFF FAIL on one check, hold
+at FF, -5.1 ps on 15 endpoints of the source stream's data inputs, with the other 28
+checks passed. Its earlier pass, S18, was on databases built stage by stage at
+earlier commits, which were lost with the build machine. The fast stage now buffers
+each stream input's own branch where hold at FF still misses (runs/runs.rst, section
+31); that change needs a new `make signoff` from a clean checkout, and release 1.0
+has not been made.
 
-![Routed top level of T13F (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands; T14H changed it only by ECO cells](runs/sft_top_routed.png)
+![Routed top level of T16, the databases of S20 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S11 on E6T, d7cfa4a |
-| Top timing, same corners | slack >= 0 | setup +12.4 ps at SS (core_reset to the report buffer's clock gate enable), +135.6 ps at TT, +181.8 ps at FF; hold +33.6 / +19.7 / +4.1 ps at SS / TT / FF; mode shift the same or better | S18 on T14H after its trim, aa86945 |
+| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S19 (614fa59, clean checkout) and S11 (d7cfa4a), the same figures |
+| Top timing, same corners | slack >= 0 | **not met**: setup +6.6 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +149.8 ps at TT, +203.3 ps at FF; hold +16.7 / +13.0 ps at SS / TT and **-5.1 ps at FF** on 15 endpoints (src_in_data[57] to u_srcload/load_data[57]); mode shift the same hold | S20 on T16 after its trim, 614fa59 (S18 at aa86945 passed with hold +4.1 ps at FF, on databases that are lost) |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -2.2 ps on 1 endpoint (src_in_first to u_srcload/complete; the flat reference stands 33.8 ps after the top's own), hold +21.6 ps; at FF: setup +177.7 ps, hold +3.6 ps; every partition crossing meets, least +19.7 ps setup and +6.6 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X7 on S11 and S18 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +59.2 ps setup and +12.1 ps hold | S11, S18, floorplan note (make floorplan-note on S11 and S18) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
-| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11 |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S18, make top-layout-check on T14H |
-| Router violations | 0 | partition 0 (E6), top 0 (T14H; T14's route kept 174, which its fast stage rerouted); routing, DRC and LVS pass at both levels | S11, S18 |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.124% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.54% | S11, S18 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.4 ps at TT, port register skew 44.3 ps at SS against 44.4 ps (the latest u_ingest/fill_data[60]; 50.9 ps in S16); partition clock pins spread 11.4 ps at SS and 11.1 ps at FF (misses its target by 1.4 ps) | S11, S18, make port-budgets on S18 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top 445 at placement, 917 at the tree stage, 288 at global route, 1 in the ECO and 5 at FF alone after it (T13: 104 and 33), none swapped in the trim | P17, E6, T11, T14, T14H |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test on E6T and T14H |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S11, S18 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | S11, S13 |
+| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S19, make part-layout-check in the clean make signoff |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.75% of the die | S20, make top-layout-check on T16 |
+| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 9,696 to 0, fast stage 219 to 0); routing, DRC and LVS pass at both levels | S19, S20 (T16) |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.020% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.43% | S19, S20 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.0 ps at TT, port register skew of core_clk 35.0 / 35.6 / 34.2 ps at SS / TT / FF (the latest u_srcload/load_data[0]); partition clock pins spread 3.1 ps at SS (309.7 to 312.8 ps early) and 5.2 ps at FF | S19, S20, make port-budgets on S20 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T16) 66 in the ECO's hold repair and 16 in the fast stage at FF alone, besides those of placement, the tree stage and global route; 15 cells slowed in the trim | P17, E6, T16 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test in the clean make signoff on T16 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S19, S20 |
+| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S19, S20 |
 
 ## Status
 
