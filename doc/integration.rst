@@ -98,8 +98,10 @@ control inputs; +7.2 ps in X5). T12's ECO balanced the two legs of the partition
 the pins' early arrival at SS spans 314.5 to 326.0 ps, a spread of 11.5 ps against
 the specification's 10 ps (52.0 ps in T11); on T13F (make port-budgets on S16) it
 spans 314.2 to 325.6 ps at SS and 200.5 to 211.5 ps at FF, and on T14H (make
-port-budgets on S18) 314.4 to 325.8 ps at SS and 200.6 to 211.7 ps at FF. The T12
-columns were not derived again for T13F or T14H. That run of make port-budgets reported 310 drivers
+port-budgets on S18) 314.4 to 325.8 ps at SS and 200.6 to 211.7 ps at FF; on T16
+(make port-budgets on S20) 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF, a
+spread of 3.1 and 5.2 ps, within the 10 ps. The T12 columns were not derived again
+for T13F, T14H or T16. That run of make port-budgets reported 310 drivers
 without parasitics in each session; the script now lists them, and on S16 they are
 the outputs of the tree builder's 274 dummy load cells (clkload*) and 36 AXI input
 bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address bits), none
@@ -135,33 +137,34 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T12 after its trim) are listed below in ps
-from the clock port, early and late, for each partition clock pin (make port-budgets
-on S14), and as the mean arrival of the top's registers (flat timing X4, one corner
-a session).
+The clock arrivals of the routed top (T16 after its trim, the databases of S20) are
+listed below in ps from the clock port, early and late, for each partition clock pin
+(make port-budgets on S20). The mean arrival of the top's registers is that of flat
+timing X4 on T12, one corner a session; it was not measured again.
 
 .. table::
 
    ==========================  ===============  ===============
    Arrival                     SS               FF
    ==========================  ===============  ===============
-   u_part0 clock pin           314.5 to 355.2   200.8 to 226.8
-   u_part1 clock pin           326.0 to 367.7   211.7 to 239.0
-   u_part2 clock pin           319.0 to 358.7   209.7 to 235.6
-   u_part3 clock pin           315.3 to 354.7   206.7 to 232.3
-   u_part4 clock pin           314.5 to 355.2   200.7 to 226.8
-   u_part5 clock pin           325.9 to 367.6   211.7 to 238.9
-   u_part6 clock pin           319.3 to 359.0   209.9 to 235.9
-   u_part7 clock pin           315.3 to 354.7   206.6 to 232.3
-   spread of the early pins    11.5             11.0
-   core_clk, top registers     608.6            385.5
-   axi_aclk, top registers     631.5            381.4
+   u_part0 clock pin           311.1 to 351.1   200.4 to 226.7
+   u_part1 clock pin           309.7 to 349.6   200.3 to 226.5
+   u_part2 clock pin           311.9 to 351.0   204.1 to 229.9
+   u_part3 clock pin           312.8 to 352.0   205.5 to 231.6
+   u_part4 clock pin           311.2 to 351.2   200.4 to 226.7
+   u_part5 clock pin           310.3 to 350.3   200.9 to 227.2
+   u_part6 clock pin           311.8 to 350.8   204.0 to 229.7
+   u_part7 clock pin           312.7 to 351.9   205.5 to 231.6
+   spread of the early pins    3.1              5.2
+   core_clk, top registers     608.6 (X4)       385.5 (X4)
+   axi_aclk, top registers     631.5 (X4)       381.4 (X4)
    ==========================  ===============  ===============
 
 The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin
-(S11). The spread of the partition pins misses the specification's 10 ps (section
-2.2) by 1.5 ps at SS and 1.0 ps at FF; it comes from the two columns of each half,
-whose pins differ by 11.5 ps, which the ECO's balance of the two legs leaves.
+(S11, S19). The spread of the partition pins meets the specification's 10 ps (section
+2.2): the ECO balances the two legs of the distribution and, in T16, its two leg
+buffers took the gap between the legs' mean latest arrival from 47.0 to 1.6 ps at SS (S18:
+11.4 ps of spread at SS, from the two columns of each half).
 
 3.2 Resets
 ----------
