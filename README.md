@@ -16,10 +16,9 @@ PASS, with the figures of S11 and R1. The top level is not signed off from the
 current flow: in the same run its sign-off S20 ends SIGNOFF FAIL on one check, hold
 at FF, -5.1 ps on 15 endpoints of the source stream's data inputs, with the other 28
 checks passed. Its earlier pass, S18, was on databases built stage by stage at
-earlier commits, which were lost with the build machine. The fast stage now buffers
-each stream input's own branch where hold at FF still misses (runs/runs.rst, section
-31); that change needs a new `make signoff` from a clean checkout, and release 1.0
-has not been made.
+earlier commits, which were lost with the build machine. Flat timing (X8, the
+project's own check) meets in that run for the first time. Release 1.0 has not been
+made; the top's hold at FF is open (Status, below).
 
 ![Routed top level of T16, the databases of S20 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -30,7 +29,7 @@ The table gives each target against its latest measured figure, with the run
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S19 (614fa59, clean checkout) and S11 (d7cfa4a), the same figures |
 | Top timing, same corners | slack >= 0 | **not met**: setup +6.6 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +149.8 ps at TT, +203.3 ps at FF; hold +16.7 / +13.0 ps at SS / TT and **-5.1 ps at FF** on 15 endpoints (src_in_data[57] to u_srcload/load_data[57]); mode shift the same hold | S20 on T16 after its trim, 614fa59 (S18 at aa86945 passed with hold +4.1 ps at FF, on databases that are lost) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS: setup -2.2 ps on 1 endpoint (src_in_first to u_srcload/complete; the flat reference stands 33.8 ps after the top's own), hold +21.6 ps; at FF: setup +177.7 ps, hold +3.6 ps; every partition crossing meets, least +19.7 ps setup and +6.6 ps hold; mode shift: setup met, hold +21.6 ps at SS and +3.6 ps at FF | X7 on S11 and S18 |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | met: mode func at SS setup +3.6 ps and hold +16.7 ps, at FF setup +184.7 ps and hold +3.9 ps, no failing endpoint; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF; the flat reference 30.0 ps after the top's own at SS (X7: setup -2.2 ps on 1 endpoint) | X8 on S19 and S20, 614fa59 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +59.2 ps setup and +12.1 ps hold | S11, S18, floorplan note (make floorplan-note on S11 and S18) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
@@ -58,37 +57,38 @@ RTL freeze is declared at commit 5190f8b, the last commit that changed rtl/ apar
 from the partitions' assertions, which since dc5408d judge nothing before six reset
 edges (the failing gate-level run S4 was the reason).
 
-Signed off: the partition, sft_part (S11 and the release run R1, SIGNOFF PASS), and
-the top, sft_top (S18, SIGNOFF PASS with 29 checks passed; S17 before it failed
-electrical alone, one pin at 0.3277 ns at SS). The top's ECO reads the routed top as
-sign-off does, with the stream inputs in flat timing's frame, and a fast stage
-resizes drivers near the slew limit at SS and repairs hold at FF with FF alone
-(runs/runs.rst, section 29). Open, each with its best figure:
+Signed off: the partition, sft_part (S19 and its release run R3 in the clean-checkout
+`make signoff` at 614fa59, SIGNOFF PASS, with the figures of S11 and R1). The top,
+sft_top, is not signed off from the current flow: in that run its sign-off S20 ends
+SIGNOFF FAIL on slack alone, hold at FF, with 28 checks passed; its earlier pass,
+S18 with the release run R2, was on databases built stage by stage at aa86945 and
+32d74b3, which are lost. The top's ECO reads the routed top as sign-off does, with
+the stream inputs in flat timing's frame; a fast stage swaps cells for setup at SS
+on the routed extraction, resizes drivers near the slew limit at SS and repairs hold
+at FF with FF alone (runs/runs.rst, sections 29 to 31). Open, each with its best
+figure:
 
-- Flat timing misses setup by 2.2 ps at SS on one endpoint, src_in_first to
-  u_srcload/complete (X7; -26.2 ps on 48 in X6, -20.4 ps on 71 in X5). Flat timing
-  counts inputs from the mean over every register, 33.8 ps after the top's own,
-  and the ECO repairs the stream inputs 32 ps later than their SDC; the path keeps
-  one hold buffer (hold531, 29.2 ps at SS) that the ECO's hold step inserted, since
-  that step keeps setup at or above 0 ps, not above the setup margin. Hold meets in
-  flat timing (+3.6 ps at FF) and every partition crossing meets. It is not shown
-  that the ECO's repairs saw the raised input delays: a probe on the ECO's starting
-  database read -34.5 ps on those paths in the raised frame where T14's setup
-  repair had reported no violation, and the probe's repair stopped with signal 11
-  (runs/runs.rst, section 29).
-- `make signoff` has not run to its end from a clean checkout: two starts in this
-  round were stopped to take the changes that S17 and X6 called for (runs/runs.rst,
-  section 29). S18's databases come from T14 (make top-eco-only and its finish at
-  a4c36d9) and T14H (make top-eco-fast at 96b8638 on T14 after its trim), not from
-  one make top-eco at one commit: T14's leaf copies all stand halfway, where the
-  current rule keeps a copy for more than four pins beside its registers, so the port
-  register skew of S18 (44.3 ps against 44.4 ps) has little margin.
-- The partition clock pins spread 11.4 ps at SS against the specification's 10 ps.
-- Five scan output ports reach 316.8 to 460.7 ps of slew at SS behind BUFx16f
-  drivers on long wires (T14H's slew list); the sign-off command holds ports to no
-  slew limit, since the SDC sets none, and the chip's scan pads see that edge.
-- The ECO's long-wire step left 16 nets whose far loads stand on more than one side
-  of the driver (T13, T14); none of them is over the slew limit in S18.
+- Top hold at FF: -5.1 ps on 15 endpoints of the source stream's data inputs, the
+  worst src_in_data[57] to u_srcload/load_data[57] (S20; S18: +4.1 ps on databases
+  that are lost). The fast stage's hold repair at FF alone sets the stream inputs
+  aside, since it reads no setup at SS and on T14 its buffer on src_in_first cost
+  26.2 ps of setup in flat timing (X6), and the trim found no cell left to slow. A
+  buffer on each input's own branch took hold to +5.0 ps in a probe, but one of them
+  stood on src_in_first's branch, which holds 3.3 ps of setup in flat timing's
+  frame, and setup there fell to -23.6 ps; the step was taken out. It needs each
+  branch's setup at SS in that frame before it places a buffer (src_in_data[57]'s
+  branch holds 83.2 ps). Flat timing, whose stream inputs count their minimum
+  delays from the later flat reference, meets hold at FF there (+3.9 ps, X8).
+- Release 1.0 has not been made: the one `make signoff` from a clean checkout (at
+  614fa59, from an empty build folder) ended with the top's sign-off failed, and
+  it took over six hours on this machine (runs/runs.rst, section 31).
+- Five scan output ports reach 376.2 to 466.4 ps of slew at SS behind BUFx16f
+  drivers on long wires (T16's slew list; 316.8 to 460.7 ps in T14H); the sign-off
+  command holds ports to no slew limit, since the SDC sets none, and the chip's scan
+  pads see that edge.
+- The ECO's long-wire step left nets whose far loads stand on more than one side
+  of the driver (16 in T13 and T14, 15 in T16); none of them is over the slew limit
+  in S20.
 - The partition's flow stamps name the previous stage's stamp by its full path, so a
   checkout at another path rebuilds the partition from its floorplan; the top's
   stamps strip the paths.
@@ -116,28 +116,29 @@ resizes drivers near the slew limit at SS and repairs hold at FF with FF alone
   macro 1 stuck at 1 (rtl/sft_sram_256x64.sv:15), the power gate's enable stuck at 1
   (rtl/sft_lane.sv:766), the trip meter's delayed slot start inverted
   (rtl/sft_trip_meter.sv:48) and the read stream's first flag stuck at 1
-  (rtl/sft_lane_stream.sv:119) (S11, S18). The partition bench tb/sft_part_tb.sv
+  (rtl/sft_lane_stream.sv:119) (S11, S18, S19, S20). The partition bench tb/sft_part_tb.sv
   kills a seventh, the status reset, but extra benches do not count at a release.
 
 ## Release
 
-Release 1.0 has not been made. Both levels pass sign-off (S11 and S18) and the
-release bars: `signoff run signoff/sft_part.toml --release` (R1, on the databases of
-S11 at d7cfa4a) ends SIGNOFF PASS with 29 checks passed, and `signoff run
-signoff/sft_top.toml --release` (R2, on the databases of S18 at 32d74b3) with 30. Flat
-timing misses by 2.2 ps, and `make signoff` has not run from a clean checkout to its
-end (Status, above). The databases of S11 and S18 were
-built stage by stage (runs/runs.rst, sections 23, 27 and 29), and the partition's trim
-was run on E6's database rather than after a fresh ECO.
+Release 1.0 has not been made. The one `make signoff` from a clean checkout, at
+614fa59 from an empty build folder, passed the partition (S19, and the release run R3
+with 29 checks) and flat timing (X8), and failed the top's hold at FF (S20; Status,
+above), so the top's release run that followed it was stopped and is not recorded.
+The earlier release runs R1 (the partition, on S11's databases at d7cfa4a) and R2
+(the top, on S18's databases at 32d74b3) ended SIGNOFF PASS on databases built stage
+by stage (runs/runs.rst, sections 23, 27 and 29), which are lost.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were last built from E6T, T14H after its trim, S11 and S18
-(HANDOFF PASS, runs/runs.rst, section 29); nothing of them is committed.
+against the netlist. They were last built in the clean-checkout run at 614fa59 from
+its databases and S19 and S20 (HANDOFF PASS, runs/runs.rst, section 31); nothing of
+them is committed.
 
 Every open item of the Status section above stands as a listed miss of the release.
+
 ## Tools
 
 The project needs these tools, as installed on the build machine: OpenROAD and
