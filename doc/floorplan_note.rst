@@ -3,9 +3,11 @@ Kersantite-SFT floorplan note
 =============================
 
 This note gives the latency path of every lane and bank, as the requirements ask
-of the floorplan. Its figures are those of the routed partition E6T, the routed top
-T14H, and the note's own flat sessions on their sign-off extractions (S11, S18), in
-the frame of flat timing X7; runs/runs.rst, sections 23 and 29, records those runs.
+of the floorplan. Its figures are those of the clean-checkout make signoff at
+614fa59: the routed partition (the same as E6T), the routed top T16, and the note's
+own flat sessions on their sign-off extractions (S19, S20), in the frame of flat
+timing X8; runs/runs.rst, section 31, records those runs. T16's top misses hold at
+FF by 5.1 ps on 15 source stream inputs (S20), none of them on a leg below.
 
 1 The round trip
 ================
@@ -32,8 +34,8 @@ each leg ends in a register, every leg closes within one cycle for all 64 pairs,
 the crossbar neither arbitrates nor stalls, since the schedule gives each lane one
 bank in each slot. Read data therefore returns six cycles after the request leaves
 the lane, on every pair; the bench measures 6 cycles to every bank on the RTL and
-on the final netlists of both levels (sign-off's bench and gatesim checks, S11 and
-S18).
+on the final netlists of both levels (sign-off's bench and gatesim checks, S19 and
+S20).
 
 2 The table
 ===========
@@ -58,7 +60,7 @@ the nets inside the partitions and the vias.
 =========
 
 The worst slack of each leg over all 64 pairs is listed below, in ps (the note's own
-flat sessions on S11 and S18, make floorplan-note).
+flat sessions on S19 and S20, make floorplan-note).
 
 .. table::
 
@@ -66,29 +68,32 @@ flat sessions on S11 and S18, make floorplan-note).
    Leg     Path                     Setup, SS   Hold, FF    Longest      Shortest
                                                             wire (um)    wire (um)
    ======  =======================  ==========  ==========  ===========  =========
-   0-1     lane request to          +65.1       +111.2      396.0        89.4
+   0-1     lane request to          +30.5       +89.7       400.0        94.7
            crossbar forward
-   1-2     crossbar to bank         +156.5      +51.3       289.2        94.4
+   1-2     crossbar to bank         +148.2      +55.5       302.7        103.5
            request
    2-3     bank request to SRAM     +262.1      +12.1       112.4        112.4
    3-4     SRAM to bank read data   +433.8      +204.4      82.3         82.3
-   4-5     bank read data to        +59.2       +96.6       382.6        85.4
+   4-5     bank read data to        +30.5       +88.9       413.3        63.2
            crossbar return
-   5-6     crossbar return to       +118.4      +52.7       274.5        97.3
+   5-6     crossbar return to       +115.2      +71.9       270.6        97.9
            lane read data
    ======  =======================  ==========  ==========  ===========  =========
 
-Every leg meets at both corners. The least setup margin is the return leg 4-5 from
-bank 0 (u_part0, the west end of the upper row) to lane 1, +59.2 ps at SS, through
-the return select at the spine centre. The least hold margin, +12.1 ps at FF, lies
-inside each partition, from the bank request register to the SRAM's inputs, where
-the tree stage's hold buffers stand; it is the same path in every bank.
+Every leg meets at both corners. The least setup margin, +30.5 ps at SS, falls on
+two legs: the return leg 4-5 from bank 4 (u_part4, the west end of the lower row)
+to lane 1, and the request leg 0-1 from lane 7 (u_part7, the east end of the lower
+row) to bank 6, each through a select at the spine centre (+59.2 and +65.1 ps on
+T14H). The least hold margin, +12.1 ps at FF, lies inside each partition, from the
+bank request register to the SRAM's inputs, where the tree stage's hold buffers
+stand; it is the same path in every bank. The crossbar legs keep +55.5 ps of hold
+or more.
 
 4 The farthest pair
 ===================
 
-Lane 3 (u_part3, the east end of the upper row) and bank 4 (u_part4, the west end
-of the lower row) are the farthest pair, with 1,373 um of leg wire against 655 um
+Lane 3 (u_part3, the east end of the upper row) and bank 0 (u_part0, the west end
+of the upper row) are the farthest pair, with 1,448 um of leg wire against 667 um
 for the nearest (lane 5 and bank 2). Their legs run as follows (coordinates in um).
 
 .. table::
@@ -97,37 +102,33 @@ for the nearest (lane 5 and bank 2). Their legs run as follows (coordinates in u
    Leg     From, to                            Wire    Setup,   Hold, FF    Top wire
                                                (um)    SS (ps)  (ps)        by layer
    ======  ==================================  ======  =======  ==========  ========
-   0-1     u_part3 port band (446.8, 275.2)    311.7   +116.9   +215.8      M2 217,
-           to the crossbar (227.6, 209.9)                                   M3 43,
-                                                                            M4 7,
-                                                                            M5 53
-   1-2     crossbar to u_part4's port band     289.2   +156.5   +151.3      M2 20,
-           (47.4, 190.9)                                                    M3 47,
-                                                                            M4 109,
-                                                                            M5 18,
-                                                                            M6 80
+   0-1     u_part3 port band (446.8, 275.2)    290.8   +103.0   +200.8      M2 189,
+           to the crossbar (223.8, 254.9)                                   M3 70,
+                                                                            M4 52,
+                                                                            M5 6
+   1-2     crossbar to u_part0's port band     302.7   +191.8   +126.0      M2 53,
+           (47.4, 276.7)                                                    M3 108,
+                                                                            M4 122
    2-3     bank request to u_grid0|1           112.4   +262.1   +12.1       inside
-           (20.2, 139.0)                                                    u_part4
+           (20.2, 328.6)                                                    u_part0
    3-4     SRAM to bank read data (37.6,       82.3    +433.8   +204.4      inside
-           192.3)                                                           u_part4
-   4-5     u_part4 port band to the return     303.2   +117.4   +200.3      M2 32,
-           select (265.3, 254.1)                                            M3 49,
-                                                                            M4 148,
-                                                                            M5 14,
-                                                                            M6 12
-   5-6     crossbar to u_part3's port band     274.5   +169.4   +147.7      M2 75,
-           (437.3, 276.2)                                                   M3 51,
-                                                                            M4 94,
-                                                                            M5 11
+           275.4)                                                           u_part0
+   4-5     u_part0 port band to the return     389.5   +65.8    +213.7      M2 87,
+           select (267.0, 253.2)                                            M3 45,
+                                                                            M4 110,
+                                                                            M5 23,
+                                                                            M6 24
+   5-6     crossbar to u_part3's port band     270.6   +209.1   +142.7      M2 176,
+           (437.3, 276.2)                                                   M3 27
    ======  ==================================  ======  =======  ==========  ========
 
 Each crossbar leg runs along the spine between the partition's port edge and the
 select registers at the spine centre. Over all 160 distinct legs, the top's routed
-wire lies 29.8% on M2, 24.4% on M3, 28.0% on M4, 10.6% on M5, 5.3% on M6 and 1.9%
+wire lies 29.0% on M2, 22.6% on M3, 26.3% on M4, 14.0% on M5, 7.3% on M6 and 0.9%
 on M7, and none above M7. The router kept the spine's buses mostly on M2 to M4
-inside the spine, and reached M6 and M7 for the legs that cross the outer columns.
-The farthest pair keeps at least +116.9 ps of setup at SS and +12.1 ps of hold at
-FF, the latter inside the partition; its crossbar legs keep +147.7 ps of hold or
+inside the spine, and reached M5 to M7 for the legs that cross the outer columns.
+The farthest pair keeps at least +65.8 ps of setup at SS and +12.1 ps of hold at
+FF, the latter inside the partition; its crossbar legs keep +126.0 ps of hold or
 more.
 
 5 Picture
@@ -135,8 +136,8 @@ more.
 
 .. image:: ../runs/sft_top_routed.png
 
-The routed top (T13F, with E6T merged; make routed-pictures; T14H differs from it
-only by ECO cells): the
+The routed top (T16, the databases of S20, with the partition merged; make
+routed-pictures): the
 eight partitions with their SRAM columns and port bands facing the spine, the spine
 across the die's middle with the crossbar at its centre, and the top's M6 bands
 over the partitions.

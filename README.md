@@ -30,7 +30,7 @@ The table gives each target against its latest measured figure, with the run
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S19 (614fa59, clean checkout) and S11 (d7cfa4a), the same figures |
 | Top timing, same corners | slack >= 0 | **not met**: setup +6.6 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +149.8 ps at TT, +203.3 ps at FF; hold +16.7 / +13.0 ps at SS / TT and **-5.1 ps at FF** on 15 endpoints (src_in_data[57] to u_srcload/load_data[57]); mode shift the same hold | S20 on T16 after its trim, 614fa59 (S18 at aa86945 passed with hold +4.1 ps at FF, on databases that are lost) |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | met: mode func at SS setup +3.6 ps and hold +16.7 ps, at FF setup +184.7 ps and hold +3.9 ps, no failing endpoint; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF; the flat reference 30.0 ps after the top's own at SS (X7: setup -2.2 ps on 1 endpoint) | X8 on S19 and S20, 614fa59 |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +59.2 ps setup and +12.1 ps hold | S11, S18, floorplan note (make floorplan-note on S11 and S18) |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S19, S20, floorplan note (make floorplan-note in the clean run at 614fa59) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S19, make part-layout-check in the clean make signoff |
