@@ -85,6 +85,83 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_FAST_HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from $stream_inputs
 report_worst_slack -min
 
+# The stream inputs' hold at FF on each input's own branch. Where a stream
+# input still misses hold at FF by its margin, a BUFx2 goes on the path's last
+# net that carries that input alone, in front of the first cell where another
+# signal joins it, so the joining signal's setup stays as it is; and only
+# where that pin's setup at SS in flat timing's frame (eco_stream_setup.txt
+# from eco_slew.tcl) leaves room for the buffer and the setup margin. In S20,
+# from the database that this stage wrote without this step, sign-off read
+# -5.1 ps of hold at FF on 15 endpoints, src_in_data[57] to
+# u_srcload/load_data[57] the worst, through six hold buffers into the AND3
+# where src_in_first joins each data bit; src_in_data[57]'s branch held 83.2 ps
+# of setup at SS in that frame, src_in_first's 3.3 ps. A BUFx2_R took 28 to
+# 31 ps at SS on those branches, so each buffer is counted as 35 ps there.
+proc input_only {pin start} {
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  return [expr {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq $start}]
+}
+set room_file $::env(RESULTS_DIR)/eco_stream_setup.txt
+if {![file exists $room_file]} { utl::error FLW 834 "no $room_file from eco_slew.tcl" }
+set handle [open $room_file]
+set room [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  dict set room [lindex $line 0] [lindex $line 1]
+}
+close $handle
+set buffer_ss 35
+set margin $::env(TOP_ECO_FAST_HOLD_MARGIN)
+set branch_buffers 0
+set units [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -from $stream_inputs -slack_max $margin \
+              -group_path_count 10000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set loads {}
+  foreach end $ends {
+    # The path's pins, from its start
+    set pins [[$end path] pins]
+    if {[get_full_name [lindex $pins 0]] eq [get_full_name [get_property $end endpoint]]} { set pins [lreverse $pins] }
+    set start [get_full_name [lindex $pins 0]]
+    set endpoint [get_full_name [lindex $pins end]]
+    set load ""
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      set pin [lindex $pins $i]
+      if {![$pin is_top_level_port] && [get_property $pin direction] ne "output"} continue
+      if {![input_only $pin $start]} break
+      set load [lindex $pins [expr {$i + 1}]]
+    }
+    if {$load eq "" || [get_full_name $load] eq $endpoint} {
+      utl::warn FLW 836 "$start to $endpoint: hold [format %.1f [get_property $end slack]] ps at FF on a path that carries $start alone, left to the trim"
+      continue
+    }
+    set name [get_full_name $load]
+    if {![dict exists $room $name]} {
+      utl::warn FLW 833 "$start to $endpoint: $name has no setup figure from eco_slew.tcl, left to the trim"
+      continue
+    }
+    if {[dict get $room $name] < $buffer_ss + $::env(TOP_ECO_SETUP_MARGIN)} {
+      utl::warn FLW 832 "$start to $endpoint: hold [format %.1f [get_property $end slack]] ps at FF, but $name keeps [dict get $room $name] ps of setup at SS, left to the trim"
+      continue
+    }
+    if {$name ni [lmap pin $loads { get_full_name $pin }]} { lappend loads $load }
+  }
+  if {![llength $loads]} break
+  foreach load $loads {
+    set name [get_full_name $load]
+    dict set room $name [expr {[dict get $room $name] - $buffer_ss}]
+    set inst [sta::sta_to_db_inst [$load instance]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_stream_hold_$branch_buffers -net_name eco_stream_hold_net_$branch_buffers
+    incr branch_buffers
+  }
+  utl::info FLW 837 "stream hold round $round: [llength $ends] endpoints under $margin ps at FF, [llength $loads] buffers on the inputs' own branches"
+}
+report_worst_slack -min
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} { lappend added $inst }

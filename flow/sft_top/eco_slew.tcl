@@ -119,3 +119,30 @@ if {[llength [$block getInsts]] != [dict size $masters]} { utl::error FLW 843 "t
 close $handle
 file rename -force $path.part $path
 utl::info FLW 842 "$swaps cells swapped for setup at SS"
+
+# ------------------------------------------------------------------------------
+# Setup room on the stream inputs' branches
+# ------------------------------------------------------------------------------
+# The fast stage may buffer a stream input's own branch for hold at FF, with
+# FF alone loaded, where it reads no setup. Here, with SS alone, in flat
+# timing's frame and after the swaps above, every cell input on the stream
+# inputs' fanout is written with its worst setup slack to
+# eco_stream_setup.txt, and the fast stage buffers only a branch with room
+# for the buffer. In a probe on T16 (T16B) a buffer on src_in_first's own
+# branch, which held 3.3 ps of setup in this frame, took setup to -23.6 ps;
+# src_in_data[57]'s branch held 83.2 ps.
+set stream_inputs [get_ports -filter "direction == input" {grid_in_* src_in_* rpt_out_* res_out_*}]
+set path $::env(RESULTS_DIR)/eco_stream_setup.txt
+set handle [open $path.part w]
+puts $handle "# pin setup_slack_ps (eco_slew.tcl, SS, flat timing's frame, after the setup swaps)"
+set branch_pins 0
+foreach pin [get_fanout -from $stream_inputs -flat] {
+  if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} continue
+  puts $handle [list [get_full_name $pin] [format %.1f $slack]]
+  incr branch_pins
+}
+close $handle
+file rename -force $path.part $path
+utl::info FLW 835 "$branch_pins pins on the stream inputs' fanout written with their setup at SS"
