@@ -85,22 +85,20 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_FAST_HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from $stream_inputs
 report_worst_slack -min
 
-# The stream inputs' hold at FF on each input's own branch. Where a stream
-# input still misses hold at FF by its margin, a BUFx2 goes on the path's last
-# net that carries that input alone, in front of the first cell where another
-# signal joins it, so the joining signal's setup stays as it is; and only
-# where that pin's setup at SS in flat timing's frame (eco_stream_setup.txt
-# from eco_slew.tcl) leaves room for the buffer and the setup margin. In S20,
-# from the database that this stage wrote without this step, sign-off read
-# -5.1 ps of hold at FF on 15 endpoints, src_in_data[57] to
-# u_srcload/load_data[57] the worst, through six hold buffers into the AND3
-# where src_in_first joins each data bit; src_in_data[57]'s branch held 83.2 ps
-# of setup at SS in that frame, src_in_first's 3.3 ps. A BUFx2_R took 28 to
-# 31 ps at SS on those branches, so each buffer is counted as 35 ps there.
-proc input_only {pin start} {
-  set starts [get_fanin -to $pin -startpoints_only -flat]
-  return [expr {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq $start}]
-}
+# The stream inputs' hold at FF, where setup at SS allows it. Where a stream
+# input still misses hold at FF by its margin, a BUFx2 goes in front of the
+# pin of the path that keeps the most setup at SS in flat timing's frame
+# (eco_stream_setup.txt from eco_slew.tcl, the worst over every path through
+# that pin), and only where that setup leaves room for the buffer and the
+# setup margin. In S20, from the database that this stage wrote without this
+# step, sign-off read -5.1 ps of hold at FF on 15 endpoints, src_in_data[57]
+# to u_srcload/load_data[57] the worst, through six hold buffers into the AND3
+# where src_in_first joins each data bit: that AND3's pin on the data bit held
+# 83.2 ps of setup at SS in that frame, and src_in_first's own branch 3.3 ps.
+# A buffer on each input's own branch regardless of its setup (T16B) took setup
+# to -23.6 ps, and one kept to the own branch left src_in_first's paths to
+# load_lane[1] and entry_last at -2.5 ps (T16C). A BUFx2_R took 28 to 31 ps at
+# SS on those branches, so each buffer is counted as 35 ps there.
 set room_file $::env(RESULTS_DIR)/eco_stream_setup.txt
 if {![file exists $room_file]} { utl::error FLW 834 "no $room_file from eco_slew.tcl" }
 set handle [open $room_file]
@@ -126,23 +124,21 @@ for {set round 0} {$round < 4} {incr round} {
     set start [get_full_name [lindex $pins 0]]
     set endpoint [get_full_name [lindex $pins end]]
     set load ""
-    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
-      set pin [lindex $pins $i]
-      if {![$pin is_top_level_port] && [get_property $pin direction] ne "output"} continue
-      if {![input_only $pin $start]} break
-      set load [lindex $pins [expr {$i + 1}]]
+    set best -1e9
+    foreach pin [lrange $pins 1 end] {
+      if {[get_property $pin direction] ne "input"} continue
+      set name [get_full_name $pin]
+      if {![dict exists $room $name] || [dict get $room $name] <= $best} continue
+      set load $pin
+      set best [dict get $room $name]
     }
-    if {$load eq "" || [get_full_name $load] eq $endpoint} {
-      utl::warn FLW 836 "$start to $endpoint: hold [format %.1f [get_property $end slack]] ps at FF on a path that carries $start alone, left to the trim"
+    if {$load eq ""} {
+      utl::warn FLW 833 "$start to $endpoint: no pin of the path has a setup figure from eco_slew.tcl, left to the trim"
       continue
     }
     set name [get_full_name $load]
-    if {![dict exists $room $name]} {
-      utl::warn FLW 833 "$start to $endpoint: $name has no setup figure from eco_slew.tcl, left to the trim"
-      continue
-    }
-    if {[dict get $room $name] < $buffer_ss + $::env(TOP_ECO_SETUP_MARGIN)} {
-      utl::warn FLW 832 "$start to $endpoint: hold [format %.1f [get_property $end slack]] ps at FF, but $name keeps [dict get $room $name] ps of setup at SS, left to the trim"
+    if {$best < $buffer_ss + $::env(TOP_ECO_SETUP_MARGIN)} {
+      utl::warn FLW 832 "$start to $endpoint: hold [format %.1f [get_property $end slack]] ps at FF, but its pin with the most setup, $name, keeps $best ps at SS, left to the trim"
       continue
     }
     if {$name ni [lmap pin $loads { get_full_name $pin }]} { lappend loads $load }
@@ -158,7 +154,7 @@ for {set round 0} {$round < 4} {incr round} {
       -buffer_name eco_stream_hold_$branch_buffers -net_name eco_stream_hold_net_$branch_buffers
     incr branch_buffers
   }
-  utl::info FLW 837 "stream hold round $round: [llength $ends] endpoints under $margin ps at FF, [llength $loads] buffers on the inputs' own branches"
+  utl::info FLW 837 "stream hold round $round: [llength $ends] endpoints under $margin ps at FF, [llength $loads] buffers in front of pins with setup room at SS"
 }
 report_worst_slack -min
 
