@@ -72,13 +72,14 @@ figure:
   worst src_in_data[57] to u_srcload/load_data[57] (S20; S18: +4.1 ps on databases
   that are lost). The fast stage's hold repair at FF alone sets the stream inputs
   aside, since it reads no setup at SS and on T14 its buffer on src_in_first cost
-  26.2 ps of setup in flat timing (X6), and the trim found no cell left to slow. A
-  buffer on each input's own branch took hold to +5.0 ps in a probe, but one of them
-  stood on src_in_first's branch, which holds 3.3 ps of setup in flat timing's
-  frame, and setup there fell to -23.6 ps; the step was taken out. It needs each
-  branch's setup at SS in that frame before it places a buffer (src_in_data[57]'s
-  branch holds 83.2 ps). Flat timing, whose stream inputs count their minimum
-  delays from the later flat reference, meets hold at FF there (+3.9 ps, X8).
+  26.2 ps of setup in flat timing (X6), and the trim found no cell left to slow.
+  Since 582b0f4 the fast stage buffers such a path in front of its pin with the most
+  setup at SS in flat timing's frame, and only where that pin has room for the
+  buffer. In a probe on a copy of S20's databases (T16D) its trim read hold at FF
+  +3.6 ps and setup in that frame +6.0 ps; the sign-off command has not read it, and
+  the next clean `make signoff` will (runs/runs.rst, section 31). Flat timing, whose
+  stream inputs count their minimum delays from the later flat reference, meets
+  hold at FF (+3.9 ps, X8).
 - Release 1.0 has not been made: the one `make signoff` from a clean checkout (at
   614fa59, from an empty build folder) ended with the top's sign-off failed, and
   it took over six hours on this machine (runs/runs.rst, section 31).
