@@ -76,8 +76,10 @@ figure:
   Since 582b0f4 the fast stage buffers such a path in front of its pin with the most
   setup at SS in flat timing's frame, and only where that pin has room for the
   buffer. In a probe on a copy of S20's databases (T16D) its trim read hold at FF
-  +3.6 ps and setup in that frame +6.0 ps; the sign-off command has not read it, and
-  the next clean `make signoff` will (runs/runs.rst, section 31). Flat timing, whose
+  +1.5 ps before its own hold step and setup in that frame +6.0 ps, and the sign-off
+  command's slack check alone passed on it (hold +3.6 ps at FF, setup +6.6 ps at
+  SS); the top's full sign-off with this step waits for the next clean `make
+  signoff` (runs/runs.rst, section 31). Flat timing, whose
   stream inputs count their minimum delays from the later flat reference, meets
   hold at FF (+3.9 ps, X8).
 - Release 1.0 has not been made: the one `make signoff` from a clean checkout (at
