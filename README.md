@@ -113,14 +113,33 @@ figure:
   register of the flat design, partitions included, while the top's own run takes it
   over the top's registers only, so port paths read differently by up to the
   partitions' insertion delay.
-- Surviving mutants, each a weakness of the bench: at the top, a forward select of
-  bank 3 stuck at 1 in its write enable (rtl/sft_xbar.sv:103) and the reset of a
-  bank's slot phase (rtl/sft_bank.sv:40); at the partition, the write enable of grid
-  macro 1 stuck at 1 (rtl/sft_sram_256x64.sv:15), the power gate's enable stuck at 1
+- Surviving mutants: at the top, a forward select of bank 3 stuck at 1 in its write
+  enable (rtl/sft_xbar.sv:103) and the reset of a bank's slot phase
+  (rtl/sft_bank.sv:40); at the partition, the write enable of grid macro 1 stuck at 1
+  (rtl/sft_sram_256x64.sv:15), the power gate's enable stuck at 1
   (rtl/sft_lane.sv:766), the trip meter's delayed slot start inverted
   (rtl/sft_trip_meter.sv:48) and the read stream's first flag stuck at 1
-  (rtl/sft_lane_stream.sv:119) (S11, S18, S19, S20). The partition bench tb/sft_part_tb.sv
-  kills a seventh, the status reset, but extra benches do not count at a release.
+  (rtl/sft_lane_stream.sv:119) (S11, S18, S19, S20). Each was traced from the RTL to
+  the ports, and none of them changes a port under the inputs that the specification
+  allows, so no test was added:
+
+  | Mutant | Why the ports do not change |
+  | --- | --- |
+  | grid macro 1 write enable stuck at 1 | A read becomes a write of the word just read, which the macro returns unchanged, and the schedule writes that word again before any read of it (the same lane 24 slots later; no other lane within 149 slots) |
+  | power gate enable stuck at 1 | It is a clock enable, and in the extra cycles sts_power adds zero |
+  | trip meter's delayed slot start inverted | The bank and probe fields load in cycles 0 and 2 of a slot instead of 1, but they change only at a slot start and the meter reads them in cycle 2 |
+  | read stream's first flag stuck at 1 | The ahead stream is three slots ahead, so at symbol 0 of the read stream it stands at symbol 3 of the same subcarrier and fetches the words it already holds |
+  | bank 3 forward select of lane 4 stuck at 1 | A lane skips a write only at the idle indices 1,716 to 1,719, which lie in banks 4 to 7, and every lane counts the same slots, so bank 3's lane writes whenever lane 4 does |
+  | a bank's slot phase loses its reset | Its shift register takes ctl_slot_start_q, which reset holds at 0, so it is clear after the six edges of the shortest reset, and no bank request comes within five cycles of the release |
+
+  All six passed every one of the top bench's 12 runs with the sign-off command's own
+  mutant builds, and monitors bound into a copy of the unchanged RTL outside the
+  repository met none of the conditions above after reset (for grid macro 1, about
+  300,000 reads, none of a changed word). The partition bench tb/sft_part_tb.sv kills
+  a seventh, the status reset, but extra benches do not count at a release. The
+  partition's three bench runs use lane 0 lightly (lane 0 is inactive in
+  test=few and no lane is active in test=probe), so its control score, 16 of 20
+  against a bar of 14, has little margin.
 
 ## Release
 
