@@ -144,6 +144,11 @@ proc twin {pin direction single} {
   if {$direction eq "up"} {
     if {$sequential || $flavor eq "SL"} { return "" }
     set new ${base}_ASAP7_75t_SL
+
+    # The top loads no SLVT library, so its RVT cells go to LVT
+    if {![llength [get_lib_cells -quiet */$new]] && $flavor eq "R"} {
+      set new ${base}_ASAP7_75t_L
+    }
   } else {
     if {$flavor eq "R"} { return "" }
     set new ${base}_ASAP7_75t_[dict get {SL L L R} $flavor]
