@@ -59,53 +59,48 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The columns T12 give what the routed top of T12 after its trim needs, from make
-port-budgets on the outputs of S14 with the views of E6T: for an input the data's
-arrival at the pin after that mean arrival, at SS for the maximum and at FF for the
-minimum; for an output the time from the pin to the top's capturing register, setup
-included, at SS. The flat columns give the worst crossing of the interface in flat
-timing X7 on T14H, setup in mode func at SS and hold at FF, with every partition's netlist
-and extracted parasitics.
+The columns T17 give what the routed top of T17 after its trim needs, from make
+port-budgets on the outputs of S22 with the partition's views: the delay that it
+gives against the partition's clock pin, moved to that mean arrival (an input's
+delay less the arrival, an output's plus it), at SS for the maximum and, for an
+input, at FF for the minimum. The flat columns give the worst crossing of the
+interface in flat timing X9 on S21 and S22, setup in mode func at SS and hold at
+FF, with every partition's netlist and extracted parasitics.
 
 .. table::
 
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   Interface       Dir  Max  Min  Top path of the worst pin (T12)                   T12 SS   T12 FF   Flat   Flat
+   Interface       Dir  Max  Min  Top path of the worst pin (T17)                   T17 SS   T17 FF   Flat   Flat
                                                                                                       setup  hold
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   bank_req\_\*    in   560  5    u_xbar forward register to u_part4                435.4    -22.1    156.5  51.3
-   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 457.5    -27.9    118.4  52.7
-   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             650.0    -        59.2   96.6
-   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            656.6    -        65.1   111.2
-   grid inputs     in   675  5    u_write_bus to u_part3                            672.5    -18.5    19.7   8.8
-   grid_rd_data    out  725  -5   u_part0 to the u_drain merge register             586.4    -        186.6  74.6
-   src\_\*         in   635  15   u_write_bus to u_part3                            623.2    -5.2     57.8   46.2
-   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      698.2    -18.5    57.5   6.6
-   sts\_\*         out  425  -55  u_part3 to the u_report buffer                    373.0    -        234.8  56.3
+   bank_req\_\*    in   560  5    u_xbar forward register to u_part7                439.2    -13.3    148.2  55.5
+   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 464.8    -10.2    115.2  71.9
+   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             673.7    -        30.5   88.9
+   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            668.7    -        30.5   89.7
+   grid inputs     in   675  5    u_write_bus to u_part3                            682.8    -5.0     9.2    32.8
+   grid_rd_data    out  725  -5   u_part4 to the u_drain merge register             616.5    -        157.6  64.2
+   src\_\*         in   635  15   u_write_bus to u_part3                            607.6    -1.9     47.7   48.9
+   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      673.9    -6.4     60.5   13.2
+   sts\_\*         out  425  -55  u_part1 to the u_report buffer                    395.7    -        246.7  60.8
    scan_in         in   535  65   none in mode func                                 -        -        -      -
    scan_out        out  425  -5   none in mode func                                 -        -        -      -
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
 
 The budgets were derived from the top of T5 and, for the grid inputs' maximum, from
-T9 (specification, port budgets). T12 meets every input maximum but that of the
-control inputs, which arrive 68.2 ps after theirs at SS; the crossbar's read data
-outputs need 25.0 ps more than their maximum; and the crossbar, grid, source and
-control inputs arrive up to 27.9 ps before their minimum at FF. The partition's own
-slack beyond its budgets covers every one of these: in flat timing X7 on T14H
-every partition crossing meets, the least by +19.7 ps of setup (the grid inputs of
-u_part3; +15.0 ps in X5 on T13F, +25.6 ps in X4 on T12) and +6.6 ps of hold (the
-control inputs; +7.2 ps in X5). T12's ECO balanced the two legs of the partition clock distribution, so
-the pins' early arrival at SS spans 314.5 to 326.0 ps, a spread of 11.5 ps against
-the specification's 10 ps (52.0 ps in T11); on T13F (make port-budgets on S16) it
-spans 314.2 to 325.6 ps at SS and 200.5 to 211.5 ps at FF, and on T14H (make
-port-budgets on S18) 314.4 to 325.8 ps at SS and 200.6 to 211.7 ps at FF; on T16
-(make port-budgets on S20) 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF, a
-spread of 3.1 and 5.2 ps, within the 10 ps. The T12 columns were not derived again
-for T13F, T14H or T16. That run of make port-budgets reported 310 drivers
-without parasitics in each session; the script now lists them, and on S16 they are
-the outputs of the tree builder's 274 dummy load cells (clkload*) and 36 AXI input
-bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address bits), none
-of them on a crossing.
+T9 (specification, port budgets). T17 needs more than the maximum on four
+interfaces at SS: the control inputs arrive 43.9 ps after theirs and the grid
+inputs 7.8 ps after theirs, and the crossbar's read data and request outputs need
+48.7 and 3.7 ps more than theirs. Every input kind arrives before its minimum at
+FF, the control inputs by 71.4 ps and the others by 10.0 to 18.3 ps. The partition's own slack beyond its budgets covers every one of
+these: in flat timing X9 every partition crossing meets, the least by +9.2 ps of
+setup (the grid inputs of u_part3) and +13.2 ps of hold (the control inputs). The
+pins' early arrival spans 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF on T17
+(make port-budgets on S22), a spread of 3.1 and 5.2 ps against the specification's
+10 ps, as on T16 (S20); T12 spanned 11.5 ps at SS. That run of make port-budgets
+reported drivers without parasitics in each session, which the script lists; on
+S16 they were the outputs of the tree builder's 274 dummy load cells (clkload*) and
+36 AXI input bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address
+bits), none of them on a crossing.
 
 The top's own ports, the clock latencies and the skew between the partitions'
 clock pins, from the same run, are given in section 3.1.
@@ -137,10 +132,11 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T16 after its trim, the databases of S20) are
+The clock arrivals of the routed top (T17 after its trim, the databases of S22) are
 listed below in ps from the clock port, early and late, for each partition clock pin
-(make port-budgets on S20). The mean arrival of the top's registers is that of flat
-timing X4 on T12, one corner a session; it was not measured again.
+(make port-budgets on S22, the figures of S20 again). The mean arrival of the top's
+registers is that of flat timing X4 on T12, one corner a session; it was not
+measured again.
 
 .. table::
 
