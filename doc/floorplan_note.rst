@@ -4,10 +4,10 @@ Kersantite-SFT floorplan note
 
 This note gives the latency path of every lane and bank, as the requirements ask
 of the floorplan. Its figures are those of the clean-checkout make signoff at
-614fa59: the routed partition (the same as E6T), the routed top T16, and the note's
-own flat sessions on their sign-off extractions (S19, S20), in the frame of flat
-timing X8; runs/runs.rst, section 31, records those runs. T16's top misses hold at
-FF by 5.1 ps on 15 source stream inputs (S20), none of them on a leg below.
+1d7631a: the routed partition (the same as E6T), the routed top T17, and the note's
+own flat sessions on their sign-off extractions (S21, S22), in the frame of flat
+timing X9; runs/runs.rst, section 32, records those runs. X9 misses setup at SS by
+0.5 ps on one grid input, which is not on a leg below.
 
 1 The round trip
 ================
@@ -34,8 +34,8 @@ each leg ends in a register, every leg closes within one cycle for all 64 pairs,
 the crossbar neither arbitrates nor stalls, since the schedule gives each lane one
 bank in each slot. Read data therefore returns six cycles after the request leaves
 the lane, on every pair; the bench measures 6 cycles to every bank on the RTL and
-on the final netlists of both levels (sign-off's bench and gatesim checks, S19 and
-S20).
+on the final netlists of both levels (sign-off's bench and gatesim checks, S21 and
+S22).
 
 2 The table
 ===========
@@ -60,7 +60,7 @@ the nets inside the partitions and the vias.
 =========
 
 The worst slack of each leg over all 64 pairs is listed below, in ps (the note's own
-flat sessions on S19 and S20, make floorplan-note).
+flat sessions on S21 and S22, make floorplan-note).
 
 .. table::
 
@@ -136,7 +136,7 @@ more.
 
 .. image:: ../runs/sft_top_routed.png
 
-The routed top (T16, the databases of S20, with the partition merged; make
+The routed top (T17, the databases of S22, with the partition merged; make
 routed-pictures): the
 eight partitions with their SRAM columns and port bands facing the spine, the spine
 across the die's middle with the crossbar at its centre, and the top's M6 bands

@@ -28,7 +28,7 @@ The table gives each target against its latest measured figure, with the run
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S21 (1d7631a, clean checkout), the figures of S11 and S19 |
 | Top timing, same corners | slack >= 0 | setup +7.0 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +150.6 ps at TT, +204.1 ps at FF; hold +16.7 / +13.0 / +2.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S22 on T17 after its trim, 1d7631a (S20 at 614fa59: hold -5.1 ps at FF) |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | **not met**: mode func at SS setup **-0.5 ps** on 1 endpoint (grid_in_data[60] to u_ingest/fill_data[60]) and hold +16.7 ps, at FF setup +186.1 ps and hold +3.9 ps; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF (X8 at 614fa59 met, setup +3.6 ps at SS) | X9 on S21 and S22, 1d7631a |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S19, S20, floorplan note (make floorplan-note in the clean run at 614fa59) |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S21, S22, floorplan note (make floorplan-note in the clean run at 1d7631a) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S21, make part-layout-check in the clean make signoff |
