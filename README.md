@@ -12,9 +12,9 @@ around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iterati
 control, the four streams and the AXI4-Lite registers. Both levels pass the sign-off
 command, but the design is not signed off. In one `make signoff` from a clean
 checkout at 1d7631a, from an empty build folder, the partition's sign-off run S21
-and the top's S22 end SIGNOFF PASS, the partition's release run R4 passes, and
-the layout checks and the scan shift simulation pass. Flat timing (X9, the project's
-own check) misses setup at SS by 0.5 ps on one endpoint, grid_in_data[60] to
+and the top's S22 end SIGNOFF PASS, so do the release runs R4 and R5, and the layout
+checks and the scan shift simulation pass. Flat timing (X9, the project's own check)
+misses setup at SS by 0.5 ps on one endpoint, grid_in_data[60] to
 u_ingest/fill_data[60], so that run ended with a failed step and release 1.0 has not
 been made (Status and Release, below).
 
@@ -58,7 +58,7 @@ edges (the failing gate-level run S4 was the reason).
 Signed off by the sign-off command: both levels, in the clean-checkout `make
 signoff` at 1d7631a. The partition, sft_part, ends SIGNOFF PASS in S21 and its
 release run R4 with the figures of S11, and the top, sft_top, ends SIGNOFF PASS in
-S22. The design is not signed off, since flat timing misses in that run. The top's
+S22 and its release run R5. The design is not signed off, since flat timing misses in that run. The top's
 ECO reads the routed top as sign-off does, with the stream inputs in flat timing's
 frame. A fast stage swaps cells for setup at SS on the routed extraction, resizes
 drivers near the slew limit at SS, repairs hold at FF with FF alone, and buffers the
@@ -148,8 +148,8 @@ timing's frame (runs/runs.rst, sections 29 to 32). Open, each with its best figu
 Release 1.0 has not been made. `make signoff` ran on a clean checkout of 1d7631a
 from an empty build folder, in 5 h 34 min on this machine (runs/runs.rst, section
 32). The partition's sign-off S21 and the top's S22 ended SIGNOFF PASS and were
-recorded into runs/signoff.csv, the partition's release run R4 ended SIGNOFF PASS
-with 29 checks, and the layout checks and the scan shift simulation passed, but flat
+recorded into runs/signoff.csv, the release runs R4 and R5 ended SIGNOFF PASS with
+29 and 30 checks, the record among them, and the layout checks and the scan shift simulation passed, but flat
 timing X9 missed setup at SS by 0.5 ps on one endpoint, so the run ended with exit
 status 2. The next release candidate is a clean `make signoff` at 21fc3e5 or later,
 whose trim makes cells faster at the top too (Status, above).
