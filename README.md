@@ -58,12 +58,13 @@ edges (the failing gate-level run S4 was the reason).
 Signed off by the sign-off command: both levels, in the clean-checkout `make
 signoff` at 1d7631a. The partition, sft_part, ends SIGNOFF PASS in S21 and its
 release run R4 with the figures of S11, and the top, sft_top, ends SIGNOFF PASS in
-S22 and its release run R5. The design is not signed off, since flat timing misses in that run. The top's
-ECO reads the routed top as sign-off does, with the stream inputs in flat timing's
-frame. A fast stage swaps cells for setup at SS on the routed extraction, resizes
-drivers near the slew limit at SS, repairs hold at FF with FF alone, and buffers the
-source stream's paths in front of the pin with the most setup room at SS in flat
-timing's frame (runs/runs.rst, sections 29 to 32). Open, each with its best figure:
+S22 and its release run R5. The design is not signed off, since flat timing misses
+in that run. The top's ECO reads the routed top as sign-off does, with the stream
+inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
+routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
+with FF alone, and buffers the source stream's paths in front of the pin with the
+most setup room at SS in flat timing's frame (runs/runs.rst, sections 29 to 32).
+Open, each with its best figure:
 
 - Flat timing at SS: setup -0.5 ps on one endpoint, grid_in_data[60] to
   u_ingest/fill_data[60], through ten BUFx2 hold buffers (X9; X8 met with +3.6 ps).
@@ -74,7 +75,6 @@ timing's frame (runs/runs.rst, sections 29 to 32). Open, each with its best figu
   frame, the sign-off command's slack check alone kept setup +7.0 ps at SS and hold
   +2.4 ps at FF, and flat timing read setup +4.6 ps at SS. A full flow with that
   change has not run.
-
 - The top's hold at FF passes by 2.4 ps (S22, src_in_first to u_srcload/entry_last).
   Three src_in_first paths had no pin with room for a buffer (28.3 to 31.4 ps
   against the 40 ps that the fast stage asks), and the trim's setup check took
@@ -83,10 +83,10 @@ timing's frame (runs/runs.rst, sections 29 to 32). Open, each with its best figu
   inputs count their minimum delays from the later flat reference, reads hold at
   FF +3.9 ps (X9).
 - The trim's last setup check printed a worst setup of -1214.30 ps in T17 after
-  taking back three cells (-1142.67 ps in T16 after five). A session on the
-  sign-off database with the same constraints reads no such path, and a rerun of
-  the last two trim steps on the trimmed database, with one cell taken back,
-  printed -2.29 ps. The figure is not explained.
+  taking back three cells (-1142.67 ps in T16 after five). A session on S20's
+  database with the same constraints read no such path, and a rerun of the last
+  two trim steps on T17's trimmed database, with one cell taken back, printed
+  -2.29 ps. The figure is not explained.
 - Five scan output ports reach 376.2 to 466.4 ps of slew at SS behind BUFx16f
   drivers on long wires (the slew lists of T16 and T17; 316.8 to 460.7 ps in
   T14H); the sign-off command holds ports to no slew limit, since the SDC sets none,
