@@ -76,7 +76,7 @@ Open, each with its best figure:
   +2.4 ps at FF, and flat timing read setup +4.6 ps at SS. The top's whole flow at
   that commit, run on an earlier build folder (T18A), passed the sign-off
   command's slack, clocks and electrical checks (setup +8.9 ps at SS, hold +3.0 ps
-  at FF), and flat timing read setup +4.6 ps at SS. A clean `make signoff` with the
+  at FF), and flat timing passed (setup +4.6 ps at SS, hold +3.9 ps at FF). A clean `make signoff` with the
   change has not run.
 - The top's hold at FF passes by 2.4 ps (S22, src_in_first to u_srcload/entry_last).
   Three src_in_first paths had no pin with room for a buffer (28.3 to 31.4 ps
