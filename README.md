@@ -85,11 +85,12 @@ Open, each with its best figure:
   inputs then read -2.3 ps in flat timing's frame. Flat timing, whose stream
   inputs count their minimum delays from the later flat reference, reads hold at
   FF +3.9 ps (X9).
-- The trim's last setup check printed a worst setup of -1214.30 ps in T17 after
-  taking back three cells (-1142.67 ps in T16 after five). A session on S20's
-  database with the same constraints read no such path, and a rerun of the last
-  two trim steps on T17's trimmed database, with one cell taken back, printed
-  -2.29 ps. The figure is not explained.
+- The trim's last setup check prints a worst setup of -1214.30 ps after taking back
+  two or more cells (T17, T18A; -1142.67 ps in T16). Probe T18B traced it to the
+  incremental worst slack that report_worst_slack keeps across cell swaps in one
+  session: on the same database, a path report and a full timing update read
+  +3.46 ps, and the cells taken back were the same with a full report between them
+  (runs/runs.rst, section 33). The print stays in the flow's log as it is.
 - Five scan output ports reach 376.2 to 466.4 ps of slew at SS behind BUFx16f
   drivers on long wires (the slew lists of T16 and T17; 316.8 to 460.7 ps in
   T14H); the sign-off command holds ports to no slew limit, since the SDC sets none,
