@@ -59,18 +59,18 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The columns T17 give what the routed top of T17 after its trim needs, from make
-port-budgets on the outputs of S22 with the partition's views: the delay that it
+The columns T18 give what the routed top of T18 after its trim needs, from make
+port-budgets on the outputs of S24 with the partition's views: the delay that it
 gives against the partition's clock pin, moved to that mean arrival (an input's
 delay less the arrival, an output's plus it), at SS for the maximum and, for an
 input, at FF for the minimum. The flat columns give the worst crossing of the
-interface in flat timing X9 on S21 and S22, setup in mode func at SS and hold at
+interface in flat timing X10 on S23 and S24, setup in mode func at SS and hold at
 FF, with every partition's netlist and extracted parasitics.
 
 .. table::
 
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   Interface       Dir  Max  Min  Top path of the worst pin (T17)                   T17 SS   T17 FF   Flat   Flat
+   Interface       Dir  Max  Min  Top path of the worst pin (T18)                   T18 SS   T18 FF   Flat   Flat
                                                                                                       setup  hold
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
    bank_req\_\*    in   560  5    u_xbar forward register to u_part7                439.2    -13.3    148.2  55.5
@@ -80,23 +80,23 @@ FF, with every partition's netlist and extracted parasitics.
    grid inputs     in   675  5    u_write_bus to u_part3                            682.8    -5.0     9.2    32.8
    grid_rd_data    out  725  -5   u_part4 to the u_drain merge register             616.5    -        157.6  64.2
    src\_\*         in   635  15   u_write_bus to u_part3                            607.6    -1.9     47.7   48.9
-   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      673.9    -6.4     60.5   13.2
+   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      674.0    -6.4     60.5   13.2
    sts\_\*         out  425  -55  u_part1 to the u_report buffer                    395.7    -        246.7  60.8
    scan_in         in   535  65   none in mode func                                 -        -        -      -
    scan_out        out  425  -5   none in mode func                                 -        -        -      -
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
 
 The budgets were derived from the top of T5 and, for the grid inputs' maximum, from
-T9 (specification, port budgets). T17 needs more than the maximum on four
-interfaces at SS: the control inputs arrive 43.9 ps after theirs and the grid
+T9 (specification, port budgets). T18 needs more than the maximum on four
+interfaces at SS: the control inputs arrive 44.0 ps after theirs and the grid
 inputs 7.8 ps after theirs, and the crossbar's read data and request outputs need
 48.7 and 3.7 ps more than theirs. Every input kind arrives before its minimum at
 FF, the control inputs by 71.4 ps and the others by 10.0 to 18.3 ps. The partition's own slack beyond its budgets covers every one of
-these: in flat timing X9 every partition crossing meets, the least by +9.2 ps of
+these: in flat timing X10 every partition crossing meets, the least by +9.2 ps of
 setup (the grid inputs of u_part3) and +13.2 ps of hold (the control inputs). The
-pins' early arrival spans 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF on T17
-(make port-budgets on S22), a spread of 3.1 and 5.2 ps against the specification's
-10 ps, as on T16 (S20); T12 spanned 11.5 ps at SS. That run of make port-budgets
+pins' early arrival spans 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF on T18
+(make port-budgets on S24), a spread of 3.1 and 5.2 ps against the specification's
+10 ps, as on T16 (S20) and T17 (S22); T12 spanned 11.5 ps at SS. That run of make port-budgets
 reported drivers without parasitics in each session, which the script lists; on
 S16 they were the outputs of the tree builder's 274 dummy load cells (clkload*) and
 36 AXI input bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address
@@ -132,9 +132,9 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T17 after its trim, the databases of S22) are
+The clock arrivals of the routed top (T18 after its trim, the databases of S24) are
 listed below in ps from the clock port, early and late, for each partition clock pin
-(make port-budgets on S22, the figures of S20 again). The mean arrival of the top's
+(make port-budgets on S24, the figures of S20 and S22 again). The mean arrival of the top's
 registers is that of flat timing X4 on T12, one corner a session; it was not
 measured again.
 

@@ -9,37 +9,36 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. Both levels pass the sign-off
-command, but the design is not signed off. In one `make signoff` from a clean
-checkout at 1d7631a, from an empty build folder, the partition's sign-off run S21
-and the top's S22 end SIGNOFF PASS, so do the release runs R4 and R5, and the layout
-checks and the scan shift simulation pass. Flat timing (X9, the project's own check)
-misses setup at SS by 0.5 ps on one endpoint, grid_in_data[60] to
-u_ingest/fill_data[60], so that run ended with a failed step and release 1.0 has not
-been made (Status and Release, below).
+control, the four streams and the AXI4-Lite registers. The design is signed off at
+both levels and in flat timing. In one `make signoff` from a clean checkout at
+09ae19e, from an empty build folder, the partition's sign-off run S23 and the top's
+S24 end SIGNOFF PASS, so do the release runs R6 and R7, flat timing (X10, the
+project's own check) meets in modes func and shift at SS and FF, and the layout
+checks and the scan shift simulation pass. That commit is release 1.0 (Release,
+below); the items that stay open are listed under Status.
 
-![Routed top level of T17, the databases of S22 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
+![Routed top level of T18, the databases of S24 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S21 (1d7631a, clean checkout), the figures of S11 and S19 |
-| Top timing, same corners | slack >= 0 | setup +7.0 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +150.6 ps at TT, +204.1 ps at FF; hold +16.7 / +13.0 / +2.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S22 on T17 after its trim, 1d7631a (S20 at 614fa59: hold -5.1 ps at FF) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | **not met**: mode func at SS setup **-0.5 ps** on 1 endpoint (grid_in_data[60] to u_ingest/fill_data[60]) and hold +16.7 ps, at FF setup +186.1 ps and hold +3.9 ps; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF (X8 at 614fa59 met, setup +3.6 ps at SS) | X9 on S21 and S22, 1d7631a |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S21, S22, floorplan note (make floorplan-note in the clean run at 1d7631a) |
+| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S23 (09ae19e, clean checkout), the figures of S11, S19 and S21 |
+| Top timing, same corners | slack >= 0 | setup +8.9 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +150.8 ps at TT, +204.9 ps at FF; hold +16.7 / +13.0 / +3.0 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S24 on T18 after its trim, 09ae19e (S22 at 1d7631a: setup +7.0 ps, hold +2.4 ps) |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.6 ps and hold +16.7 ps, at FF setup +186.2 ps and hold +3.9 ps; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF (X9 at 1d7631a: setup -0.5 ps at SS) | X10 on S23 and S24, 09ae19e |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S23, S24; floorplan note of the clean run at 1d7631a |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
-| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S21, make part-layout-check in the clean make signoff |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.75% of the die | S22, make top-layout-check on T17 |
-| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 9,696 to 0, fast stage 300 to 0); routing, DRC and LVS pass at both levels | S21, S22 (T17) |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.020% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.43% | S21, S22 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.0 ps at TT, port register skew of core_clk 35.0 / 35.6 / 34.2 ps at SS / TT / FF (the latest u_srcload/load_data[0]); partition clock pins spread 3.1 ps at SS (309.7 to 312.8 ps early) and 5.2 ps at FF | S19, S20, make port-budgets on S20 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T17) 66 in the ECO's hold repair, 16 in the fast stage at FF alone and 59 on the source stream's paths, besides those of placement, the tree stage and global route; 1 cell slowed in the trim | P17, E6, T17 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test in the clean make signoff on T17 |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S21, S22 |
-| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S21, S22 |
+| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S23, make part-layout-check in the clean make signoff at 09ae19e |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.75% of the die | S24, make top-layout-check on T18 |
+| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 9,696 to 0, fast stage 145 to 0); routing, DRC and LVS pass at both levels | S23, S24 (T18) |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.020% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.43% | S23, S24 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.0 ps at TT, port register skew of core_clk 35.0 / 35.5 / 34.1 ps at SS / TT / FF (the latest u_srcload/load_data[0]); partition clock pins spread 3.1 ps at SS (309.7 to 312.8 ps early) and 5.2 ps at FF | S19, S24, make port-budgets on S24 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T18) 66 in the ECO's hold repair, 16 in the fast stage at FF alone and 59 on the source stream's paths, besides those of placement, the tree stage and global route; 77 cells slowed in the first trim and 1 in the last | P17, E6, T18 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test in the clean make signoff at 09ae19e, on T18 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S23, S24 |
+| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S23, S24 |
 
 ## Status
 
@@ -56,35 +55,24 @@ from the partitions' assertions, which since dc5408d judge nothing before six re
 edges (the failing gate-level run S4 was the reason).
 
 Signed off by the sign-off command: both levels, in the clean-checkout `make
-signoff` at 1d7631a. The partition, sft_part, ends SIGNOFF PASS in S21 and its
-release run R4 with the figures of S11, and the top, sft_top, ends SIGNOFF PASS in
-S22 and its release run R5. The design is not signed off, since flat timing misses
-in that run. The top's ECO reads the routed top as sign-off does, with the stream
+signoff` at 09ae19e. The partition, sft_part, ends SIGNOFF PASS in S23 and its
+release run R6 with the figures of S11, and the top, sft_top, ends SIGNOFF PASS in
+S24 and its release run R7. Flat timing, the project's own check, meets in the same
+run (X10), so the design is signed off. The top's ECO reads the routed top as sign-off does, with the stream
 inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
 routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
 with FF alone, and buffers the source stream's paths in front of the pin with the
-most setup room at SS in flat timing's frame (runs/runs.rst, sections 29 to 32).
-Open, each with its best figure:
+most setup room at SS in flat timing's frame, and its trim makes an RVT cell LVT
+where setup needs it (runs/runs.rst, sections 29 to 34). Open, each with its best
+figure:
 
-- Flat timing at SS: setup -0.5 ps on one endpoint, grid_in_data[60] to
-  u_ingest/fill_data[60], through ten BUFx2 hold buffers (X9; X8 met with +3.6 ps).
-  The top's trim read that path at -2.29 ps in flat timing's frame and could not
-  make any cell faster, because it swapped only to SLVT, which the top does not
-  load. Since 21fc3e5 a cell made faster at the top goes from RVT to LVT. On a copy
-  of T17 after its trim (probe T17U) one such swap took the path to +3.33 ps in that
-  frame, the sign-off command's slack check alone kept setup +7.0 ps at SS and hold
-  +2.4 ps at FF, and flat timing read setup +4.6 ps at SS. The top's whole flow at
-  that commit, run on an earlier build folder (T18A), passed the sign-off
-  command's slack, clocks and electrical checks (setup +8.9 ps at SS, hold +3.0 ps
-  at FF), and flat timing passed (setup +4.6 ps at SS, hold +3.9 ps at FF). A clean `make signoff` with the
-  change has not run.
-- The top's hold at FF passes by 2.4 ps (S22, src_in_first to u_srcload/entry_last).
+- The top's hold at FF passes by 3.0 ps (S24, src_in_first to u_srcload/entry_last).
   Three src_in_first paths had no pin with room for a buffer (28.3 to 31.4 ps
   against the 40 ps that the fast stage asks), and the trim's setup check took
-  back three of the four cells that its hold step had slowed, since the stream
-  inputs then read -2.3 ps in flat timing's frame. Flat timing, whose stream
-  inputs count their minimum delays from the later flat reference, reads hold at
-  FF +3.9 ps (X9).
+  back two of the three cells that its hold step had slowed, since setup in flat
+  timing's frame then missed its 3 ps margin. Flat timing, whose stream inputs
+  count their minimum delays from the later flat reference, reads hold at FF +3.9
+  ps (X10).
 - The trim's last setup check prints a worst setup of -1214.30 ps after taking back
   two or more cells (T17, T18A; -1142.67 ps in T16). Probe T18B traced it to the
   incremental worst slack that report_worst_slack keeps across cell swaps in one
@@ -92,12 +80,12 @@ Open, each with its best figure:
   +3.46 ps, and the cells taken back were the same with a full report between them
   (runs/runs.rst, section 33). The print stays in the flow's log as it is.
 - Five scan output ports reach 376.2 to 466.4 ps of slew at SS behind BUFx16f
-  drivers on long wires (the slew lists of T16 and T17; 316.8 to 460.7 ps in
+  drivers on long wires (the slew lists of T16 to T18; 316.8 to 460.7 ps in
   T14H); the sign-off command holds ports to no slew limit, since the SDC sets none,
   and the chip's scan pads see that edge.
 - The ECO's long-wire step left nets whose far loads stand on more than one side
-  of the driver (16 in T13 and T14, 15 in T16 and T17); none of them is over the
-  slew limit in S22.
+  of the driver (16 in T13 and T14, 15 in T16 to T18); none of them is over the
+  slew limit in S24.
 - The partition's flow stamps name the previous stage's stamp by its full path, so a
   checkout at another path rebuilds the partition from its floorplan; the top's
   stamps strip the paths.
@@ -149,23 +137,35 @@ Open, each with its best figure:
 
 ## Release
 
-Release 1.0 has not been made. `make signoff` ran on a clean checkout of 1d7631a
-from an empty build folder, in 5 h 34 min on this machine (runs/runs.rst, section
-32). The partition's sign-off S21 and the top's S22 ended SIGNOFF PASS and were
-recorded into runs/signoff.csv, the release runs R4 and R5 ended SIGNOFF PASS with
-29 and 30 checks, the record among them, and the layout checks and the scan shift simulation passed, but flat
-timing X9 missed setup at SS by 0.5 ps on one endpoint, so the run ended with exit
-status 2. The next release candidate is a clean `make signoff` at 21fc3e5 or later,
-whose trim makes cells faster at the top too (Status, above).
+Release 1.0 is commit 09ae19e, tagged v1.0. `make signoff` ran on a clean checkout
+of that commit from an empty build folder, from 01:59 to 07:46 (5 h 46 min) on this machine
+(runs/runs.rst, section 34), and ended with exit status 0:
+
+- sft_part: S23 SIGNOFF PASS (28 checks), recorded into runs/signoff.csv with every
+  figure unchanged; release run R6 (`signoff run signoff/sft_part.toml --release`)
+  SIGNOFF PASS with 29 checks, the record among them.
+- sft_top: S24 SIGNOFF PASS (29 checks), recorded into runs/signoff.csv; release
+  run R7 (`signoff run signoff/sft_top.toml --release`) SIGNOFF PASS with 30
+  checks, the record among them.
+- Flat timing X10: setup +4.6 ps and hold +16.7 ps in mode func at SS, setup +186.2
+  ps and hold +3.9 ps at FF; mode shift meets.
+- The layout checks of both levels and the scan shift simulation on both final
+  netlists pass.
+
+Each figure of the table above names its run; its timing, routing, IR drop, outline,
+scan, mutant and coverage figures of both levels come from that make signoff.
+Commits after 09ae19e change records and documents only.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were last built in the clean-checkout run at 1d7631a
-from its databases and S21 and S22 (HANDOFF PASS); nothing of them is committed.
+against the netlist. They were built in the release run from its databases and S23
+and S24, and their check passed (HANDOFF PASS); nothing of them is committed. To
+build them again: `make signoff`, then `make handoff`.
 
-Every open item of the Status section above stands as a listed miss of the release.
+Every open item of the Status section above stands as a listed miss of release 1.0,
+with its best figure and cause there.
 
 ## Tools
 
