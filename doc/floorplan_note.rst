@@ -4,10 +4,9 @@ Kersantite-SFT floorplan note
 
 This note gives the latency path of every lane and bank, as the requirements ask
 of the floorplan. Its figures are those of the clean-checkout make signoff at
-1d7631a: the routed partition (the same as E6T), the routed top T17, and the note's
-own flat sessions on their sign-off extractions (S21, S22), in the frame of flat
-timing X9; runs/runs.rst, section 32, records those runs. X9 misses setup at SS by
-0.5 ps on one grid input, which is not on a leg below.
+09ae19e, release 1.0: the routed partition (the same as E6T), the routed top T18,
+and the note's own flat sessions on their sign-off extractions (S23, S24), in the
+frame of flat timing X10; runs/runs.rst, section 34, records those runs.
 
 1 The round trip
 ================
@@ -34,8 +33,8 @@ each leg ends in a register, every leg closes within one cycle for all 64 pairs,
 the crossbar neither arbitrates nor stalls, since the schedule gives each lane one
 bank in each slot. Read data therefore returns six cycles after the request leaves
 the lane, on every pair; the bench measures 6 cycles to every bank on the RTL and
-on the final netlists of both levels (sign-off's bench and gatesim checks, S21 and
-S22).
+on the final netlists of both levels (sign-off's bench and gatesim checks, S23 and
+S24).
 
 2 The table
 ===========
@@ -60,7 +59,7 @@ the nets inside the partitions and the vias.
 =========
 
 The worst slack of each leg over all 64 pairs is listed below, in ps (the note's own
-flat sessions on S21 and S22, make floorplan-note).
+flat sessions on S23 and S24, make floorplan-note).
 
 .. table::
 
@@ -136,7 +135,7 @@ more.
 
 .. image:: ../runs/sft_top_routed.png
 
-The routed top (T17, the databases of S22, with the partition merged; make
+The routed top (T18, the databases of S24, with the partition merged; make
 routed-pictures): the
 eight partitions with their SRAM columns and port bands facing the spine, the spine
 across the die's middle with the crossbar at its centre, and the top's M6 bands

@@ -27,7 +27,7 @@ The table gives each target against its latest measured figure, with the run
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S23 (09ae19e, clean checkout), the figures of S11, S19 and S21 |
 | Top timing, same corners | slack >= 0 | setup +8.9 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +150.8 ps at TT, +204.9 ps at FF; hold +16.7 / +13.0 / +3.0 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S24 on T18 after its trim, 09ae19e (S22 at 1d7631a: setup +7.0 ps, hold +2.4 ps) |
 | Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.6 ps and hold +16.7 ps, at FF setup +186.2 ps and hold +3.9 ps; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF (X9 at 1d7631a: setup -0.5 ps at SS) | X10 on S23 and S24, 09ae19e |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S23, S24; floorplan note of the clean run at 1d7631a |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S23, S24, floorplan note (make floorplan-note in the clean run at 09ae19e) |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S23, make part-layout-check in the clean make signoff at 09ae19e |
@@ -74,7 +74,7 @@ figure:
   count their minimum delays from the later flat reference, reads hold at FF +3.9
   ps (X10).
 - The trim's last setup check prints a worst setup of -1214.30 ps after taking back
-  two or more cells (T17, T18A; -1142.67 ps in T16). Probe T18B traced it to the
+  two or more cells (T17, T18A, T18; -1142.67 ps in T16). Probe T18B traced it to the
   incremental worst slack that report_worst_slack keeps across cell swaps in one
   session: on the same database, a path report and a full timing update read
   +3.46 ps, and the cells taken back were the same with a full report between them
