@@ -111,7 +111,9 @@ set_input_delay {*}$axi_edge  -max [expr {0.5 * $axi_period}]  [get_ports axi_ar
 set_input_delay {*}$axi_edge  -min 0 [get_ports axi_aresetn]
 
 # Each reset is asserted asynchronously into its synchronizer's clears, and the
-# synchronizer output drops the domain's ready and valid outputs at once.
+# synchronizer output drops the domain's ready and valid outputs at once. The
+# AXI write readies take the core reset from core_clk registers at axi_aclk
+# edges instead, so no path leads from core_rst_n to an AXI output.
 # Release is retimed by the synchronizer, so a bound of two periods of the
 # reset's own clock is kept, pin to clear and pin to output.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] [expr {2 * $core_period}]

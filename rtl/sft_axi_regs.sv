@@ -57,6 +57,12 @@ module sft_axi_regs
   localparam logic [5:0]  ADDR_TRIP        = 6'h08;
   localparam logic [31:0] ID_VALUE         = 32'h5346_5401;
 
+  // A meter clear reaches the meters in the core after the write's edge:
+  // ITER_CYCLES one axi_aclk cycle later, through the core's two command
+  // stages, and each TRIP_i three cycles later, through the partition's port
+  // registers and back through the trip registers of sft_core_regs.
+  localparam int          TRIP_CLEAR_CYCLES = 3;
+
   logic        aw_held;
   logic [5:0]  aw_addr;
   logic        w_held;
@@ -75,6 +81,9 @@ module sft_axi_regs
   logic        r_fire;
   logic [5:0]  read_addr;
   logic [31:0] read_value;
+  logic [TRIP_CLEAR_CYCLES-2:0] clear_flight;
+  logic        iter_clearing;
+  logic        trip_clearing;
 
   // ---------------------------------------------------------------------------
   // Write channels
@@ -137,6 +146,19 @@ module sft_axi_regs
     end
   end
 
+  // Until a meter clear has reached a meter, a read of it returns 0, the
+  // value that the clear leaves
+  always_ff @(posedge axi_aclk) begin
+    if (axi_reset) begin
+      clear_flight <= '0;
+    end else begin
+      clear_flight <= {clear_flight[TRIP_CLEAR_CYCLES-3:0], meter_clear};
+    end
+  end
+
+  assign iter_clearing = meter_clear;
+  assign trip_clearing = meter_clear | (|clear_flight);
+
   // ---------------------------------------------------------------------------
   // Read channels
   // ---------------------------------------------------------------------------
@@ -167,12 +189,12 @@ module sft_axi_regs
         read_value = 32'(SLOT_CYCLES);
       end
       ADDR_ITER_CYCLES: begin
-        read_value = {16'd0, iter_cycles};
+        read_value = iter_clearing ? 32'd0 : {16'd0, iter_cycles};
       end
       default: begin
         for (int i = 0; i < BANKS; i++) begin
           if (read_addr == ADDR_TRIP + 6'(i)) begin
-            read_value = {16'd0, trip_banks[i], 4'd0, trip_max[i]};
+            read_value = trip_clearing ? 32'd0 : {16'd0, trip_banks[i], 4'd0, trip_max[i]};
           end
         end
       end

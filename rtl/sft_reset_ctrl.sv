@@ -44,16 +44,14 @@ module sft_reset_ctrl (
   // when the partitions' own stage releases.
   assign core_gate = core_sync_n & core_released;
 
-  // The AXI write readies take the core's release through axi_aclk stages
-  // that core_rst_n clears with the core synchronizer. A core_clk register
-  // launched in the middle of an AXI cycle would leave less than the 890 ps
-  // output budget.
-  sft_sync u_core_axi_sync (
-    .clk     (axi_aclk),
-    .clear_n (core_rst_n),
-    .d       (core_released),
-    .q       (core_axi_gate)
-  );
+  // The AXI write readies take the core's reset from core_clk registers at
+  // axi_aclk edges, so that the register domain's outputs change only at its
+  // own edges. They close with the first distribution stage, at the first or
+  // second axi_aclk edge after core_rst_n falls, and open with core_released.
+  // The core_rst_n pin does not clear this register.
+  always_ff @(posedge axi_aclk) begin
+    core_axi_gate <= core_released & !core_stage;
+  end
 
   // ---------------------------------------------------------------------------
   // Register domain

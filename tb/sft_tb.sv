@@ -400,11 +400,11 @@ end
 
 // Latest core edges after the pin rises. The core streams open one edge after
 // the release, when the partitions' own stage releases, and the AXI write
-// readies 3 to 5 core cycles after it. The register domain opens one
+// readies 2 to 3 core cycles after it. The register domain opens one
 // axi_aclk edge after its release. Each access is taken at the next edge of
 // its clock.
 localparam int CORE_FIRST_EDGE  = RELEASE_EDGES + 2;
-localparam int WRITE_FIRST_EDGE = RELEASE_EDGES + 7;
+localparam int WRITE_FIRST_EDGE = RELEASE_EDGES + 5;
 localparam int AXI_FIRST_EDGE   = 2 * (RELEASE_EDGES + 2);
 
 task automatic expect_first_transfer(input int port, input int latest, input string what);
@@ -608,6 +608,49 @@ task automatic expect_trips(input string when, output int longest);
   end
 endtask
 
+// A METER_CLEAR write whose address and data are taken together at an edge
+// E, with s_axi_bready high, and two reads of one meter accepted at E + first
+// and E + first + 2. Both read 0, and the response is taken at E + 1.
+task automatic clear_then_read(input int first, input logic [7:0] address);
+  int waited = 0;
+
+  @(posedge axi_aclk);
+  settle();
+  s_axi_awaddr  <= REG_METER_CLEAR;
+  s_axi_awvalid <= 1'b1;
+  s_axi_wdata   <= 32'h1;
+  s_axi_wstrb   <= 4'hF;
+  s_axi_wvalid  <= 1'b1;
+  do
+    axi_step(waited, "METER_CLEAR before reads");
+  while (!(s_axi_awready && s_axi_wready));
+  settle();
+  s_axi_awvalid <= 1'b0;
+  s_axi_wvalid  <= 1'b0;
+
+  for (int edge_after = 1; edge_after <= first + 3; edge_after++) begin
+    if (edge_after == first) begin
+      s_axi_araddr  <= address;
+      s_axi_arvalid <= 1'b1;
+    end
+    @(posedge axi_aclk);
+    if (edge_after == 1 && !(s_axi_bvalid && s_axi_bready))
+      fail("METER_CLEAR response not taken at the edge after the write");
+    if ((edge_after == first || edge_after == first + 2) && !s_axi_arready)
+      fail($sformatf("read of %s not accepted at edge %0d after METER_CLEAR", register_name(address), edge_after));
+    if ((edge_after == first + 1 || edge_after == first + 3) && !(s_axi_rvalid && s_axi_rready))
+      fail($sformatf("no read data for %s at edge %0d after METER_CLEAR", register_name(address), edge_after));
+    if ((edge_after == first + 1 || edge_after == first + 3) && s_axi_rdata != 32'h0)
+      fail($sformatf("%s accepted at edge %0d after METER_CLEAR read 0x%08h, expected 0", register_name(address),
+                     edge_after - 1, s_axi_rdata));
+    settle();
+    if (edge_after == first + 2)
+      s_axi_arvalid <= 1'b0;
+  end
+  note($sformatf("%s read 0 when accepted at edges %0d and %0d after METER_CLEAR", register_name(address), first,
+                 first + 2));
+endtask
+
 // The probe grid has no active lane, so its residual equals the grid for any
 // iteration count. It runs once with one iteration and once with three.
 task automatic test_probe();
@@ -615,7 +658,7 @@ task automatic test_probe();
   int     longest;
   longint started;
 
-  watchdog_cycles = grid_cycles(1) + grid_cycles(3) + 12000;
+  watchdog_cycles = 2 * (BANKS + 1) * (grid_cycles(1) + 5000) + grid_cycles(3) + 12000;
   load_case("probe", 1, 1, 8'h00);
   for (int beat = 0; beat < GRID_RES; beat++) begin
     index = SYMBOLS * (beat % SUBCARRIERS) + beat / SUBCARRIERS;
@@ -635,9 +678,22 @@ task automatic test_probe();
   $display("FIGURE round_trip_cycles %0d", longest);
   expect_iteration_meter("after the probe grid");
 
-  axi_write(REG_METER_CLEAR, 32'h1);
+  clear_then_read(1, REG_ITER_CYCLES);
   expect_meters_clear("after METER_CLEAR");
   note("METER_CLEAR clears ITER_CYCLES and every TRIP register");
+
+  // Reads of each meter at each of the first four edges after a clear, one
+  // probe grid before each clear
+  for (int round = 1; round < 2 * (BANKS + 1); round++) begin
+    send_grids(1);
+    wait_for_grids(round + 1, grid_cycles(1) + 6000, "probe grid before a meter clear");
+    expect_trips("before a meter clear", longest);
+    expect_iteration_meter("before a meter clear");
+    clear_then_read(1 + round % 2, (round / 2 == 0) ? REG_ITER_CYCLES : REG_TRIP_0 + 8'(4 * (round / 2 - 1)));
+  end
+  expect_meters_clear("after the meter clears");
+  note($sformatf("ITER_CYCLES and TRIP_0 to TRIP_%0d read 0 at each of the first four edges after a meter clear",
+                 BANKS - 1));
 
   // Three iterations
   configure(3);
@@ -645,11 +701,11 @@ task automatic test_probe();
   send_grids(1);
   wait_status(STATUS_GRID, 1'b1, 4000, "start of the probe grid with three iterations");
   started = cycle;
-  wait_for_grids(2, grid_cycles(3) + 6000, "probe grid with three iterations");
-  expect_grid_length(started, 3, "probe grid with three iterations", 1);
+  wait_for_grids(2 * (BANKS + 1) + 1, grid_cycles(3) + 6000, "probe grid with three iterations");
+  expect_grid_length(started, 3, "probe grid with three iterations", 2 * (BANKS + 1));
   expect_trips("after the second probe grid", longest);
   expect_iteration_meter("after the probe grid with three iterations");
-  expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd2, "after two probe grids");
+  expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'(2 * (BANKS + 1) + 1), "after the probe grids");
   note("probe grid with three iterations: residual unchanged, report header gives 3");
 endtask
 
@@ -977,8 +1033,10 @@ task automatic sweep_core_reset();
 
     responses = axi_responses;
     start_crossings();
+    write_in_core_reset = 1'b0;
     pulse_core_reset(round);
-    expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
+    if (!write_in_core_reset)
+      expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
     expect_crossing_read(1'b1, "core reset");
 
     traffic_stop = 1'b1;
@@ -991,8 +1049,12 @@ task automatic sweep_core_reset();
     expect_meters_clear("after the core reset");
     expect_register(REG_STATUS, 32'hF, (frame_done_q.size() != 0) ? 32'h4 : 32'h0, "after the core reset");
     expect_register(REG_CONFIG, CONFIG_FIELDS, 32'h01, "after the write held through the core reset");
-    note($sformatf("round %0d: core reset %0d half cycles after the transfers, write taken at core edge %0d",
-                   round, round, first_edge[FIRST_WRITE]));
+    if (write_in_core_reset)
+      note($sformatf("round %0d: core reset %0d half cycles after the transfers, write taken before the readies fell",
+                     round, round));
+    else
+      note($sformatf("round %0d: core reset %0d half cycles after the transfers, write taken at core edge %0d",
+                     round, round, first_edge[FIRST_WRITE]));
   end
 
   // First cycle after the reset
@@ -1002,16 +1064,81 @@ task automatic sweep_core_reset();
   res_busy_chance  = 0;
   rpt_busy_chance  = 0;
   start_crossings();
+  write_in_core_reset = 1'b0;
   pulse_core_reset(random_below(6), 1'b1);
   expect_first_transfer(FIRST_GRID, CORE_FIRST_EDGE, "first grid beat after the core reset");
   expect_first_transfer(FIRST_FRAME, CORE_FIRST_EDGE, "first frame word after the core reset");
-  expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
+  if (!write_in_core_reset)
+    expect_first_transfer(FIRST_WRITE, WRITE_FIRST_EDGE, "CONFIG write held through the core reset");
   expect_crossing_read(1'b1, "core reset");
-  note($sformatf("grid, frame and CONFIG write taken at core edges %0d, %0d and %0d after core_rst_n rose",
-                 first_edge[FIRST_GRID], first_edge[FIRST_FRAME], first_edge[FIRST_WRITE]));
+  note($sformatf("grid and frame taken at core edges %0d and %0d after core_rst_n rose, CONFIG write %s",
+                 first_edge[FIRST_GRID], first_edge[FIRST_FRAME],
+                 write_in_core_reset ? string'("taken before the readies fell")
+                                     : $sformatf("taken at core edge %0d", first_edge[FIRST_WRITE])));
   wait_for_grids(1, grid_cycles(1) + 6000, "grid taken in the first cycle after the core reset");
   expect_register(REG_GRID_COUNT, 32'hFFFF_FFFF, 32'd1, "after the grid taken in the first cycle after the core reset");
   expect_iteration_meter("after the grid taken in the first cycle after the core reset");
+
+  sweep_write_core_reset();
+endtask
+
+// ----------------------------------------------------------------------------
+// Core reset under an offered write
+// ----------------------------------------------------------------------------
+// A CONFIG write is offered with both readies high just after an axi_aclk
+// edge E0, and core_rst_n falls in the half core cycle `halves` of that AXI
+// cycle. No AXI output may change before the next edge E1, which takes the
+// write; the readies are low from the second edge after the fall until the
+// release, and the write is answered and lands.
+task automatic write_meets_core_reset(input int halves, input logic [31:0] value);
+  int     waited = 0;
+  int     at;
+  longint events;
+
+  while (!(s_axi_awready && s_axi_wready && core_rst_n && edges_after(core_rise_cycle) > WRITE_FIRST_EDGE))
+    axi_step(waited, "readies before a core reset under a write");
+  @(posedge axi_aclk);
+  settle();
+  if (!(s_axi_awready && s_axi_wready))
+    fail("write readies not both high before a core reset under a write");
+  s_axi_awaddr  <= REG_CONFIG;
+  s_axi_awvalid <= 1'b1;
+  s_axi_wdata   <= value;
+  s_axi_wstrb   <= 4'hF;
+  s_axi_wvalid  <= 1'b1;
+  events = axi_output_events;
+  at     = offset_ps(halves);
+  delay_ps(at - DRIVE_PS);
+  assert_core_reset();
+
+  // E1: the write is taken with the readies that the last edge set
+  @(posedge axi_aclk);
+  if (axi_output_events != events)
+    fail($sformatf("AXI output changed between edges when core_rst_n fell %0d ps after the edge", at));
+  if (!(s_axi_awready && s_axi_wready))
+    fail($sformatf("write offered before core_rst_n fell %0d ps after the edge not taken at the next edge", at));
+  settle();
+  s_axi_awvalid <= 1'b0;
+  s_axi_wvalid  <= 1'b0;
+
+  // E2: the response is taken, and the readies are low from here on
+  @(posedge axi_aclk);
+  if (!(s_axi_bvalid && s_axi_bready))
+    fail("no response at the edge after a write taken as the core reset fell");
+  settle();
+  if (s_axi_awready || s_axi_wready)
+    fail("write readies high after the second axi_aclk edge of a core reset");
+  core_cycles(SHORTEST_RESET);
+  delay_ps(offset_ps(0));
+  release_core_reset();
+  expect_register(REG_CONFIG, CONFIG_FIELDS, value, "after a write taken as the core reset fell");
+  note($sformatf("core reset %0d ps after a write was offered: write taken at the next edge and answered", at));
+endtask
+
+task automatic sweep_write_core_reset();
+  watchdog_cycles = cycle + 8 * 400;
+  for (int round = 0; round < 8; round++)
+    write_meets_core_reset(round % 4, (round % 2 == 0) ? 32'h31 : 32'h20);
 endtask
 
 // ----------------------------------------------------------------------------

@@ -175,6 +175,31 @@ task automatic configure(input int iterations);
 endtask
 
 // ----------------------------------------------------------------------------
+// Output timing
+// ----------------------------------------------------------------------------
+// AXI outputs change only after rising edges of axi_aclk, and asynchronously
+// only when axi_aresetn falls (AMBA AXI and ACE Protocol Specification,
+// A3.1.1 and A3.1.2). The simulator's start is left out.
+realtime axi_edge_time     = -1.0;
+realtime axi_reset_fall    = -1.0;
+longint  axi_output_events = 0;
+
+always @(posedge axi_aclk)
+  axi_edge_time = $realtime;
+
+always @(negedge axi_aresetn)
+  axi_reset_fall = $realtime;
+
+always @(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+         s_axi_rresp) begin
+  axi_output_events++;
+  if ($realtime > 0.2 && axi_aresetn && $realtime != axi_edge_time && $realtime != axi_reset_fall)
+    fail($sformatf("AXI output changed at %0.3f ns, between axi_aclk edges (last edge %0.3f ns, core_rst_n %b): awready %b wready %b bvalid %b arready %b rvalid %b",
+                   $realtime, axi_edge_time, core_rst_n, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                   s_axi_rvalid));
+end
+
+// ----------------------------------------------------------------------------
 // Register checker
 // ----------------------------------------------------------------------------
 // CONFIG is modelled here. A write takes effect at the edge at which its
@@ -204,6 +229,8 @@ bit           read_stalled        = 1'b0;
 logic [33:0]  read_stalled_beat   = 34'h0;
 bit           response_stalled    = 1'b0;
 logic [1:0]   response_stalled_code = 2'h0;
+int           core_low_edges        = 0;
+bit           write_in_core_reset   = 1'b0;
 
 function automatic read_expect_t expect_for(logic [7:0] address);
   read_expect_t entry;
@@ -247,14 +274,18 @@ always @(posedge axi_aclk) begin
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
   end
 
-  // Write channels closed in core reset. The readies rise 3 to 5 core
-  // cycles after the core's release, so the check runs to the seventh core
-  // edge after core_rst_n rises.
-  if (!core_rst_n || edges_after(core_rise_cycle) <= RELEASE_EDGES + 3) begin
+  // Write channels closed in core reset, from the second axi_aclk edge after
+  // core_rst_n falls. The readies rise 2 to 3 core cycles after the core's
+  // release, so the check runs to the seventh core edge after core_rst_n rises.
+  if ((!core_rst_n && core_low_edges >= 2) || (core_rst_n && edges_after(core_rise_cycle) <= RELEASE_EDGES + 3)) begin
     if (s_axi_awready || s_axi_wready)
       fail($sformatf("AXI write ready high %s core reset: awready %b wready %b",
-                     core_rst_n ? string'("in the first seven core cycles after") : string'("during"), s_axi_awready, s_axi_wready));
+                     core_rst_n ? string'("in the first seven core cycles after") : string'("from the second axi_aclk edge of"),
+                     s_axi_awready, s_axi_wready));
   end
+  core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+  if (!core_rst_n && s_axi_awvalid && s_axi_awready)
+    write_in_core_reset = 1'b1;
 
   if (!axi_aresetn) begin
     axi_release_edges  = 0;

@@ -414,15 +414,16 @@ endfunction
 // Quiet outputs in core reset
 // ----------------------------------------------------------------------------
 // Checked while core_rst_n is low and at the four edges after it rises
-// (synchronizer and distribution stages).
+// (synchronizer and distribution stages). The AXI write readies are checked
+// with the register domain's outputs.
 int core_release_edges = 0;
 
 always @(posedge core_clk) begin
   if (!core_rst_n || core_release_edges < 4) begin
-    if (grid_in_ready || src_in_ready || rpt_out_valid || res_out_valid || s_axi_awready || s_axi_wready)
-      fail($sformatf("output high %s core reset: grid_in_ready %b src_in_ready %b rpt_out_valid %b res_out_valid %b awready %b wready %b",
+    if (grid_in_ready || src_in_ready || rpt_out_valid || res_out_valid)
+      fail($sformatf("output high %s core reset: grid_in_ready %b src_in_ready %b rpt_out_valid %b res_out_valid %b",
                      core_rst_n ? string'("in the first four cycles after") : string'("during"),
-                     grid_in_ready, src_in_ready, rpt_out_valid, res_out_valid, s_axi_awready, s_axi_wready));
+                     grid_in_ready, src_in_ready, rpt_out_valid, res_out_valid));
   end
   if (!core_rst_n)
     core_release_edges = 0;

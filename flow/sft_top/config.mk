@@ -99,8 +99,7 @@ export GPL_ROUTABILITY_DRIVEN       = 0
 export POST_FLOORPLAN_TCL    = $(TOP_ROOT)/flow/common/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_chains.tcl
 export SFT_SCAN_CHAINS       = 8
-export SFT_SCAN_EXCLUDE      = u_reset_ctrl/u_core_sync/* u_reset_ctrl/u_axi_sync/* \
-                               u_reset_ctrl/u_core_axi_sync/*
+export SFT_SCAN_EXCLUDE      = u_reset_ctrl/u_core_sync/* u_reset_ctrl/u_axi_sync/*
 
 # ------------------------------------------------------------------------------
 # Routing
