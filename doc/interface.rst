@@ -74,7 +74,9 @@ beat b is RE (k, l) with l = b div 132 and k = b mod 132. grid_in_first marks be
 A beat with grid_in_first always starts a new grid at beat 0: a grid that was
 partly received is dropped and its macro is filled again from the start. A beat
 without grid_in_first that arrives when no grid is partly received is discarded
-(ready stays high for it). grid_in_ready is low while no macro is free or filling.
+(ready stays high for it). grid_in_ready is low while no macro is free or filling. A
+draining macro becomes free when the read of its last RE is issued, and up to 8 of its
+residual beats can then still wait for res_out_ready.
 
 The residual grid leaves in the same order, with res_out_first on beat 0 and
 res_out_last on beat 1,715. A receiver drops any unfinished frame when it sees a first
@@ -99,14 +101,18 @@ symbol words 0 to 43 in the layout of the spec, section 5.
 
 Other bits of the header and bits 63:54 of symbol words are ignored. Frames are bound
 to grids in order: the first complete frame after a core reset goes with the first
-grid that starts, and so on. A frame is complete at its 360th word. A word with
+grid that starts, and so on. A dropped grid takes no frame, so the decoder sends none
+for it. A frame that was sent for a dropped grid goes with the next grid, and a core
+reset realigns the two streams. A frame is complete at its 360th word. A word with
 src_in_first always restarts the frame at word 0, and a word without it that arrives
 when no frame is partly received is discarded. Each word is taken into a one-word
 register and written onto the shared bus in a cycle that neither a fill write nor the
 first cycle of a slot uses, so grid ingest has priority. src_in_ready depends only on
 that register being free and on no complete frame waiting for its grid (one frame can
-wait), never on grid ingest in the same cycle. A frame counts as waiting from the
-slot start after its last word has been written.
+wait), never on grid ingest in the same cycle: it is low from a frame's 360th word
+until its grid starts. A frame counts as waiting from the slot start after its last
+word has been written. Source load takes one word per slot while grid ingest does not
+transfer, and two in the first slot after its word register has been empty.
 
 2.3 Report
 ----------
@@ -130,11 +136,11 @@ rpt_out_last the last word, which is the header itself when no lane is active.
    ==========  ======  =========================================================
 
 Unlisted bits are 0. A grid ends at the first slot start after its last bank write.
-The report is then copied into the report buffer, GRID_COUNT counts up and the macro
-is drained. The next grid may start from that slot on, on a multiple of 8 slots. The
-report buffer holds one report. The next grid does not start
-until it has been sent in full, so report backpressure delays the next grid and never
-changes a report.
+The report is then copied into the report buffer, and rpt_out_valid rises two core
+cycles after that slot start. GRID_COUNT counts up and the macro is drained. The next
+grid may start from that slot on, on a multiple of 8 slots. The report buffer holds
+one report. The next grid does not start until it has been sent in full, so report
+backpressure delays the next grid and never changes a report.
 
 3 Registers
 ===========
@@ -145,6 +151,7 @@ changes a report.
 The registers are 32 bits wide on the AXI4-Lite port. Addresses are byte addresses,
 and bits 1:0 of the address are ignored. A write honours s_axi_wstrb per byte. An
 access to an address that is not listed reads 0, ignores the write and answers OKAY.
+Bits that a register does not list read 0 and ignore writes, and METER_CLEAR reads 0.
 
 .. table::
 
@@ -165,7 +172,8 @@ access to an address that is not listed reads 0, ignores the write and answers O
 
 ITER_CYCLES counts the core cycles of the slots from the one in which the first
 request of an iteration is performed at a bank to the one in which its last write is
-performed, both slots included. A single iteration measures 1,744 slots. TRIP_i comes from
+performed, both slots included. A single iteration measures 1,744 slots. An iteration
+that a meter clear meets is counted in full when it ends. TRIP_i comes from
 the lane's round-trip meter (spec section 4), which counts from the cycle in which the
 request leaves the lane's port register to the cycle in which the data stands in the
 lane's read data register.
@@ -177,12 +185,15 @@ the synchronous crossing.
 3.2 Accesses that meet
 ----------------------
 
-A write takes effect at the axi_aclk edge at which both its address and its data are
-held, and its response follows. A read accepted at or before that edge returns the old
-value. The slave accepts one read every two axi_aclk cycles. Write address and write data may arrive in either order, and the write
-takes place when both are held. A second write is not accepted before the response of
-the first has been accepted. A meter clear in the same cycle as a new measurement
-clears it, and the measurement is lost. Writes to RO registers are ignored.
+A write takes effect at the axi_aclk edge of the later of its address and data
+handshakes, and its response follows. A read accepted at or before that edge returns
+the old value, and a read accepted after it the new one. A meter clear reaches
+ITER_CYCLES one axi_aclk cycle after that edge and TRIP_0 to TRIP_7 three cycles after
+it, and until then reads of them return 0; a measurement that ends before the clear
+reaches its meter is lost. The slave accepts one read every two axi_aclk cycles. Write
+address and write data may arrive in either order. Neither the address nor the data
+of a second write is accepted before the response of the first has been accepted.
+Writes to RO registers are ignored.
 
 4 Resets
 ========
@@ -194,12 +205,15 @@ core_rst_n low clears the whole core domain: both macros of every bank become fr
 and are never drained, partly received grids and source frames are dropped, the
 waiting frame and the report buffer are emptied, the lanes stop, GRID_COUNT and the
 meters clear. While it is low and until the core's last reset stage has released,
-grid_in_ready, src_in_ready, rpt_out_valid and res_out_valid are low, and so are
-s_axi_awready and s_axi_wready, because writes reach core logic. The AXI write
-readies rise 3 to 5 core cycles after the core's release. AXI reads go on and
-return the core's reset values. After the release each input discards beats until
-its next first marker. An unfinished residual or report frame is abandoned, and the
-next frame starts with its first marker.
+grid_in_ready, src_in_ready, rpt_out_valid and res_out_valid are low. s_axi_awready
+and s_axi_wready, which change only after axi_aclk edges, are low from the second
+rising edge of axi_aclk after core_rst_n falls until 2 to 3 core cycles after the
+core's release, because writes reach core logic. A write or a half of one taken
+before then is kept: the write lands and is answered, after the release if its other
+half waits until then, and a meter clear in it may be lost into the reset, which
+clears the meters. AXI reads go on and return the core's reset values. After the
+release each input discards beats until its next first marker. An unfinished residual
+or report frame is abandoned, and the next frame starts with its first marker.
 
 The minimum length of a core reset is 4 core_clk cycles. The release takes 2 cycles
 through the synchronizer and 2 distribution stages, after which ready outputs may

@@ -313,9 +313,9 @@ until the lane read data register holds a word whose bits 10:0 equal {bank, addr
 Until all eight banks have been measured, a measurement starts only on a bank not
 measured yet, because with two-cycle slots the meter would otherwise meet the same
 banks each time. It keeps the longest count and a mask of the banks measured, until a
-meter clear. It
-drops a measurement after 15 cycles. It is meant for a probe grid in which bits 10:0
-of each RE word hold its bank and word address.
+meter clear. It keeps a match at 15 cycles and drops a measurement without one by
+then. It is meant for a probe grid in which bits 10:0 of each RE word hold its bank
+and word address.
 
 5 Memories
 ==========
@@ -348,8 +348,9 @@ The two grid macros of all eight banks move together through the states free,
 filling, full, processing, processed and draining. Grid ingest fills a free macro.
 Processing takes a full macro once the other has had its last write. A processed
 macro is drained at once, whether or not a next grid is waiting, and becomes free when
-its last RE has left. A reset empties both macros, and a macro that a reset has
-cleared is never drained.
+the read of its last RE is issued, with up to 8 of its REs still on their way to the
+residual port. A reset empties both macros, and a macro that a reset has cleared is
+never drained.
 
 Grid ingest and source load share one broadcast write bus along the spine. Grid
 ingest has priority. Source load takes the bus in a cycle in which grid ingest does
@@ -386,8 +387,10 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 registered stages. Only the synchronizer stages have an asynchronous clear, and they
 are not on a scan chain. The synchronizer output, which is asserted asynchronously,
 gates every ready and valid output of its domain, so no port takes part in a handshake
-while its logic is in reset. The reset is ORed into every clock gate's enable.
-Interface behaviour during and after each reset, and the minimum lengths, are given in
+while its logic is in reset. The core reset reaches the AXI write readies instead
+through a register clocked by axi_aclk (section 11.10), so that every output of the
+register domain changes only at its own edges. The reset is ORed into every clock
+gate's enable. Interface behaviour during and after each reset, and the minimum lengths, are given in
 the interface specification, section 4.
 
 Each level builds its own clock tree. The top's core tree is drawn by its own
@@ -1080,16 +1083,18 @@ of the previous grid is drained (1,716 cycles) and then filled with the next gri
 
 The margin holds only while the residual receiver and the FFT do not stall. During
 the drain no macro is free, so grid ingest is held off and source load has every
-cycle that is not the first of a slot, more than the 360 words of a frame need.
+cycle that is not the first of a slot. It then takes one word per slot, so a frame
+loads in 360 slots: 1,080 cycles with three-cycle slots and 720 with two-cycle slots,
+within the drain's 1,716.
 
 11.10 Reset lengths
 -------------------
 
 Each reset is released through two synchronizer stages and two distribution stages.
-Its assertion acts at once on the ready and valid outputs of its domain and reaches
-the registers at the third clock edge after the pin falls. The release reaches them
-at the fourth edge after the pin rises. A pin held low for L cycles therefore resets
-every register of its domain on at least L + 2 edges, which is six edges at the
+Its assertion acts at once on the ready and valid outputs of its domain, except the
+AXI write readies (below), and reaches the registers at the third clock edge after the
+pin falls. The release reaches them at the fourth edge after the pin rises. A pin held
+low for L cycles therefore resets every register of its domain on at least L + 2 edges, which is six edges at the
 minimum length of 4 cycles. Registers behind clock gates take the same edges, since
 the reset is ORed into each gate's enable. Every register that holds a valid, enable
 or state bit takes the reset, so a pipeline is cleared at its first reset edge rather
@@ -1104,22 +1109,27 @@ below.
    Logic                                            Needs             Has
    ===============================================  ================  ===================
    ready and valid of the core streams              assertion         held to release
-   s_axi_awready and s_axi_wready                   assertion         held to release
+   s_axi_awready and s_axi_wready                   2 axi_aclk edges  from the 2nd edge
    lanes, crossbar stages, banks, frames, meters    1 edge            6 edges
    AXI command in flight, one AXI cycle             2 edges           6 edges
    ===============================================  ================  ===================
 
-A write accepted just before the assertion can reach the core while its registers are
-in reset. It is then lost, which changes nothing, because the only core state that an
-AXI write sets is the meters, and the reset clears them. The SRAM contents are not
+A write accepted before the AXI write readies fall lands in the register domain, and
+its command can reach the core while the core's registers are in reset. The command
+is then lost, which changes nothing, because the only core state that an AXI write
+sets is the meters, and the reset clears them. The SRAM contents are not
 cleared, since every macro becomes free and a cleared macro is never drained.
 
-The release of the core reaches s_axi_awready and s_axi_wready through a two-stage
-synchronizer clocked by axi_aclk and cleared by the core_rst_n pin, which samples the
-core's last reset stage, so the readies rise 3 to 5 core cycles after the core's
-release. A core_clk register cannot drive the readies,
-because when launched at the core edge in the middle of an AXI cycle it would have
-888.89 ps to the next axi_aclk edge, less than the 890 ps output delay of AXI4-Lite.
+The core reset reaches s_axi_awready and s_axi_wready through one register clocked by
+axi_aclk, which the core_rst_n pin does not clear. It samples the core's first
+distribution stage and its release stage (core_released), both core_clk registers, so
+the readies fall at the first or second axi_aclk edge after core_rst_n falls, are low
+from the second, and rise 2 to 3 core cycles after the core's release. Every output of
+the register domain therefore changes only after an axi_aclk edge, as AXI4-Lite asks,
+and each register behind the readies sees the same handshake as the master. A
+core_clk register cannot drive the readies, because when launched at the core edge in
+the middle of an AXI cycle it would have 888.89 ps to the next axi_aclk edge, less
+than the 890 ps output delay of AXI4-Lite.
 
 What the register reset must clear, at its minimum length of 4 axi_aclk cycles, is
 listed below.
