@@ -15,7 +15,10 @@ both levels and in flat timing. In one `make signoff` from a clean checkout at
 S24 end SIGNOFF PASS, so do the release runs R6 and R7, flat timing (X10, the
 project's own check) meets in modes func and shift at SS and FF, and the layout
 checks and the scan shift simulation pass. That commit is release 1.0 (Release,
-below); the items that stay open are listed under Status.
+below); the items that stay open are listed under Status. Commit b4c3051 then changed
+the top's register port (rtl/sft_axi_regs.sv and rtl/sft_reset_ctrl.sv, Status
+below); the top is laid out and signed off again from that RTL, and until that run
+is recorded here the figures below are those of release 1.0.
 
 ![Routed top level of T18, the databases of S24 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -52,7 +55,12 @@ floorplan check, and both levels' early sign-off.
 
 RTL freeze is declared at commit 5190f8b, the last commit that changed rtl/ apart
 from the partitions' assertions, which since dc5408d judge nothing before six reset
-edges (the failing gate-level run S4 was the reason).
+edges (the failing gate-level run S4 was the reason). After freeze, commit b4c3051
+changed the top's register port: the AXI write readies take the core reset from an
+axi_aclk register, so they change only at axi_aclk edges, and reads of ITER_CYCLES and
+TRIP_i return 0 until a meter clear has reached them (interface specification,
+sections 3.2 and 4.1). The partition's RTL did not change. The top takes the change as
+a new layout run of its whole flow, not as an ECO on the frozen database.
 
 Signed off by the sign-off command: both levels, in the clean-checkout `make
 signoff` at 09ae19e. The partition, sft_part, ends SIGNOFF PASS in S23 and its
