@@ -30,7 +30,10 @@ specification, section 2 (streams), and the register map in its section 3
 (registers).
 
 The port budgets that the block is built to are listed below, as delays outside the
-block relative to the clock at its pin.
+block. They count from the mean clock arrival at the block's registers
+(at_mean_arrival in its constraints, specification section 7.1), not from the clock
+at its pin, so the chip's registers that launch the inputs and capture the outputs
+must be clocked at that arrival. It is given after the table.
 
 .. table::
 
@@ -44,6 +47,18 @@ block relative to the clock at its pin.
    AXI4-Lite    s_axi\_\*              south  axi_aclk     890 ps       890 ps
    scan         scan\_\*, test_mode    north  both, shift  2.0 ns       2.0 ns
    ===========  =====================  =====  ===========  ===========  ============
+
+.. table::
+
+   ==========  ==========================  ===========  ===========
+   Clock       Mean arrival, from the pin  SS           FF
+   ==========  ==========================  ===========  ===========
+   core_clk    the top's registers         647.4        416.5    
+   axi_aclk    the top's registers         617.6        371.3   
+   ==========  ==========================  ===========  ===========
+
+These arrivals, in ps, are the mean arrivals at the top's registers that the sign-off
+command took in S26 on the routed top of T19; flat timing X11 reads the same.
 
 Every input is taken as driven by a BUFx4_ASAP7_75t_R and every output as loading
 10 fF. A port that the table does not name has half the period of its clock.
@@ -59,7 +74,9 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The columns T18 give what the routed top of T18 after its trim needs, from make
+The table below is that of release 1.0's top, T18; it was not written again for T19,
+on which flat timing X11 misses setup at one lane_req crossing by 5.4 ps (README,
+Status). The columns T18 give what the routed top of T18 after its trim needs, from make
 port-budgets on the outputs of S24 with the partition's views: the delay that it
 gives against the partition's clock pin, moved to that mean arrival (an input's
 delay less the arrival, an output's plus it), at SS for the maximum and, for an
@@ -132,35 +149,33 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T18 after its trim, the databases of S24) are
+The clock arrivals of the routed top (T19 after its trim, the databases of S26) are
 listed below in ps from the clock port, early and late, for each partition clock pin
-(make port-budgets on S24, the figures of S20 and S22 again). The mean arrival of the top's
-registers is that of flat timing X4 on T12, one corner a session; it was not
-measured again.
+(make port-budgets on S26). The mean arrival of the top's registers is given in
+section 2.1.
 
 .. table::
 
    ==========================  ===============  ===============
    Arrival                     SS               FF
    ==========================  ===============  ===============
-   u_part0 clock pin           311.1 to 351.1   200.4 to 226.7
-   u_part1 clock pin           309.7 to 349.6   200.3 to 226.5
-   u_part2 clock pin           311.9 to 351.0   204.1 to 229.9
-   u_part3 clock pin           312.8 to 352.0   205.5 to 231.6
-   u_part4 clock pin           311.2 to 351.2   200.4 to 226.7
-   u_part5 clock pin           310.3 to 350.3   200.9 to 227.2
-   u_part6 clock pin           311.8 to 350.8   204.0 to 229.7
-   u_part7 clock pin           312.7 to 351.9   205.5 to 231.6
-   spread of the early pins    3.1              5.2
-   core_clk, top registers     608.6 (X4)       385.5 (X4)
-   axi_aclk, top registers     631.5 (X4)       381.4 (X4)
+   u_part0 clock pin           338.5 to 382.1   222.0 to 250.5
+   u_part1 clock pin           339.2 to 382.8   223.7 to 252.4
+   u_part2 clock pin           351.1 to 394.4   230.0 to 258.2
+   u_part3 clock pin           348.4 to 391.5   227.9 to 256.0
+   u_part4 clock pin           338.5 to 382.0   221.9 to 250.4
+   u_part5 clock pin           340.1 to 383.8   224.6 to 253.4
+   u_part6 clock pin           351.3 to 394.6   230.2 to 258.4
+   u_part7 clock pin           348.3 to 391.4   227.9 to 255.9
+   spread of the early pins    12.8             8.3
    ==========================  ===============  ===============
 
 The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin
-(S11, S19). The spread of the partition pins meets the specification's 10 ps (section
-2.2): the ECO balances the two legs of the distribution and, in T16, its two leg
-buffers took the gap between the legs' mean latest arrival from 47.0 to 1.6 ps at SS (S18:
-11.4 ps of spread at SS, from the two columns of each half).
+(S11, S19). The ECO balances the two legs of the distribution: in T19 its three leg
+buffers took the gap between the legs' mean latest arrival from 65.9 to 7.9 ps at SS.
+The early pins still spread 12.8 ps at SS, over the specification's 10 ps (section
+2.2), with u_part2, u_part3, u_part6 and u_part7 the later; on T18 of release 1.0 they
+spread 3.1 ps.
 
 3.2 Resets
 ----------
@@ -192,14 +207,13 @@ ASAP7 scan flop has only an inverted output.
    Chains            Clock       Flops in each chain     Level
    ================  ==========  ======================  ==========
    0 to 6            core_clk    425 or 426              top
-   7                 axi_aclk    54                      top
+   7                 axi_aclk    57                      top
    8 to 135          core_clk    431 or 432              partition
    ================  ==========  ======================  ==========
 
 The synchronizer stages off the chains are the first stage and the output stage of
-``u_reset_ctrl/u_core_sync``, ``u_reset_ctrl/u_axi_sync`` and
-``u_reset_ctrl/u_core_axi_sync``. The chain lengths are those of the scan insertion
-of runs P9 and T4; later runs stitch the same flops.
+``u_reset_ctrl/u_core_sync`` and ``u_reset_ctrl/u_axi_sync``. The chain lengths are
+those of the scan insertion of runs P9 (partition) and T19 (top).
 
 5 Power
 =======

@@ -21,17 +21,17 @@ sft_top,bench_grid_cycles,21096
 sft_top,bench_iteration_cycles,5232
 sft_top,bench_round_trip_cycles,6
 sft_top,bench_slot_cycles,3
-sft_top,cell_area_um2,3569.8
+sft_top,cell_area_um2,3595.18
 sft_top,core_area_um2,217678
 sft_top,die_area_um2,218687
-sft_top,excepted_endpoints,296
+sft_top,excepted_endpoints,288
 sft_top,exceptions,14
-sft_top,hold_slack_ns,0.003041
+sft_top,hold_slack_ns,0.003347
 sft_top,iteration_over_bound_cycles,-168
 sft_top,max_delays_ns,15.3333
 sft_top,period_ns,0.88889
-sft_top,power_mw,410.842
-sft_top,setup_slack_ns,0.008892
+sft_top,power_mw,410.876
+sft_top,setup_slack_ns,0.007617
 sft_top,synth_cells,17045
-sft_top,timed_endpoints,16774
-sft_top,wire_length_um,811250
+sft_top,timed_endpoints,16778
+sft_top,wire_length_um,813874

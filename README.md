@@ -9,39 +9,40 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. The design is signed off at
-both levels and in flat timing. In one `make signoff` from a clean checkout at
-09ae19e, from an empty build folder, the partition's sign-off run S23 and the top's
-S24 end SIGNOFF PASS, so do the release runs R6 and R7, flat timing (X10, the
-project's own check) meets in modes func and shift at SS and FF, and the layout
-checks and the scan shift simulation pass. That commit is release 1.0 (Release,
-below); the items that stay open are listed under Status. Commit b4c3051 then changed
-the top's register port (rtl/sft_axi_regs.sv and rtl/sft_reset_ctrl.sv, Status
-below); the top is laid out and signed off again from that RTL, and until that run
-is recorded here the figures below are those of release 1.0.
+control, the four streams and the AXI4-Lite registers. Release 1.0 (commit 09ae19e,
+Release below) is signed off at both levels and in flat timing: in one `make
+signoff` from a clean checkout, the partition's sign-off run S23 and the top's S24
+end SIGNOFF PASS, so do the release runs R6 and R7, and flat timing (X10, the
+project's own check) meets. Commit b4c3051 then mended two faults of the top's
+register port (Status below), and the top was laid out again from that RTL (T19).
+On main, both levels end SIGNOFF PASS (S25 and S26, `make signoff` at f6ed955), the
+layout checks and the scan shift simulation pass, but flat timing X11 misses setup
+by 5.4 ps at one partition crossing at SS, and the partition clock pins spread 12.8 ps
+at SS against 10 ps, so main is not signed off in flat timing. The figures below are
+those of main unless a row names release 1.0.
 
-![Routed top level of T18, the databases of S24 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
+![Routed top level of T18, release 1.0, the databases of S24 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S23 (09ae19e, clean checkout), the figures of S11, S19 and S21 |
-| Top timing, same corners | slack >= 0 | setup +8.9 ps at SS (u_report/remaining[4] to u_report/rpt_out_data[19]), +150.8 ps at TT, +204.9 ps at FF; hold +16.7 / +13.0 / +3.0 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S24 on T18 after its trim, 09ae19e (S22 at 1d7631a: setup +7.0 ps, hold +2.4 ps) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.6 ps and hold +16.7 ps, at FF setup +186.2 ps and hold +3.9 ps; mode shift setup over 7.1 ns, hold +16.7 ps at SS and +3.9 ps at FF (X9 at 1d7631a: setup -0.5 ps at SS) | X10 on S23 and S24, 09ae19e |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF | S23, S24, floorplan note (make floorplan-note in the clean run at 09ae19e) |
+| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S25 (f6ed955), the figures of S23 (09ae19e, clean checkout), S11, S19 and S21 |
+| Top timing, same corners | slack >= 0 | setup +7.6 ps at SS (u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149]), +133.5 ps at TT, +180.4 ps at FF; hold +25.8 / +19.6 / +3.3 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S26 on T19 after its trim, f6ed955 (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | missed: mode func at SS setup -5.4 ps on one endpoint (u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149]) and hold +21.5 ps; at FF setup +181.8 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF) (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF, every session met) | X11 on S25 and S26, f6ed955 |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S26; floorplan note of the clean run at 09ae19e |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
-| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S23, make part-layout-check in the clean make signoff at 09ae19e |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.75% of the die | S24, make top-layout-check on T18 |
-| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 9,696 to 0, fast stage 145 to 0); routing, DRC and LVS pass at both levels | S23, S24 (T18) |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.020% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.43% | S23, S24 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 49.0 ps at TT, port register skew of core_clk 35.0 / 35.5 / 34.1 ps at SS / TT / FF (the latest u_srcload/load_data[0]); partition clock pins spread 3.1 ps at SS (309.7 to 312.8 ps early) and 5.2 ps at FF | S19, S24, make port-budgets on S24 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T18) 66 in the ECO's hold repair, 16 in the fast stage at FF alone and 59 on the source stream's paths, besides those of placement, the tree stage and global route; 77 cells slowed in the first trim and 1 in the last | P17, E6, T18 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 54 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,254 flops) | make scan-test in the clean make signoff at 09ae19e, on T18 |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 80% of control; top 100%, 90% of control | S23, S24 |
-| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S23, S24 |
+| Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S25, make part-layout-check in make signoff at f6ed955 |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S26, make top-layout-check on T19 |
+| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 10,230 to 0, fast stage 278 to 0); routing, DRC and LVS pass at both levels | S25, S26 (T19) |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.006% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.42% | S25, S26 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 20.0 / 20.4 / 24.0 ps at SS / TT / FF and of axi_aclk 9.5 ps at most; missed: partition clock pins spread 12.8 ps at SS (338.5 to 351.3 ps early) and 8.3 ps at FF (release 1.0: 3.1 and 5.2 ps) | S19, S26, make port-budgets on S26 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T19) those of the ECO's hold repair (534 cells added in the ECO in all), 11 in the fast stage at FF alone and 14 on the source stream's paths, besides those of placement, the tree stage and global route; 9 cells slowed in the first trim and none in the last | P17, E6, T19 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test in make signoff at f6ed955, on T19 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 85% of control (80% in S23); top 100%, 90% of control | S25, S26 |
+| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S25, S26 |
 
 ## Status
 
@@ -62,38 +63,49 @@ TRIP_i return 0 until a meter clear has reached them (interface specification,
 sections 3.2 and 4.1). The partition's RTL did not change. The top takes the change as
 a new layout run of its whole flow, not as an ECO on the frozen database.
 
-Signed off by the sign-off command: both levels, in the clean-checkout `make
-signoff` at 09ae19e. The partition, sft_part, ends SIGNOFF PASS in S23 and its
-release run R6 with the figures of S11, and the top, sft_top, ends SIGNOFF PASS in
-S24 and its release run R7. Flat timing, the project's own check, meets in the same
-run (X10), so the design is signed off. The top's ECO reads the routed top as sign-off does, with the stream
+Signed off by the sign-off command: release 1.0, both levels, in the clean-checkout
+`make signoff` at 09ae19e (S23 and S24, release runs R6 and R7, flat timing X10 met).
+On main, after the register port's mend, `make signoff` at f6ed955 (runs/runs.rst,
+section 35) gave SIGNOFF PASS for sft_part in S25, with the figures of S23, and for
+sft_top in S26 on the new layout T19; the layout checks and the scan shift
+simulation pass. Flat timing X11 on S25 and S26 misses, so main is not signed off.
+The top's ECO reads the routed top as sign-off does, with the stream
 inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
 routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
 with FF alone, and buffers the source stream's paths in front of the pin with the
 most setup room at SS in flat timing's frame, and its trim makes an RVT cell LVT
-where setup needs it (runs/runs.rst, sections 29 to 34). Open, each with its best
+where setup needs it (runs/runs.rst, sections 29 to 35). Open, each with its best
 figure:
 
-- The top's hold at FF passes by 3.0 ps (S24, src_in_first to u_srcload/entry_last).
-  Three src_in_first paths had no pin with room for a buffer (28.3 to 31.4 ps
-  against the 40 ps that the fast stage asks), and the trim's setup check took
-  back two of the three cells that its hold step had slowed, since setup in flat
-  timing's frame then missed its 3 ps margin. Flat timing, whose stream inputs
-  count their minimum delays from the later flat reference, reads hold at FF +3.9
-  ps (X10).
-- The trim's last setup check prints a worst setup of -1214.30 ps after taking back
-  two or more cells (T17, T18A, T18; -1142.67 ps in T16). Probe T18B traced it to the
-  incremental worst slack that report_worst_slack keeps across cell swaps in one
-  session: on the same database, a path report and a full timing update read
-  +3.46 ps, and the cells taken back were the same with a full report between them
-  (runs/runs.rst, section 33). The print stays in the flow's log as it is.
-- Five scan output ports reach 376.2 to 466.4 ps of slew at SS behind BUFx16f
-  drivers on long wires (the slew lists of T16 to T18; 316.8 to 460.7 ps in
-  T14H); the sign-off command holds ports to no slew limit, since the SDC sets none,
-  and the chip's scan pads see that edge.
+- Flat timing X11 on main misses setup in mode func at SS by 5.4 ps on one endpoint,
+  u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149], which S26 reads at
+  +7.6 ps on the partition's timing view. In flat timing the launching register
+  inside u_part7 is clocked at 725.9 ps, and the path crosses three BUFx2 RVT
+  buffers of the top's placement repair with 134 to 194 ps of slew. The top's ECO
+  and trim judge partition crossings on the partition's views, so none of its steps
+  saw the miss. Every other session and crossing meets (runs/runs.rst, section 35).
+- The partition clock pins of T19 spread 12.8 ps at SS (338.5 to 351.3 ps early) and
+  8.3 ps at FF, against the specification's 10 ps; the ECO's three leg buffers took
+  the gap between the two legs' mean latest arrivals from 65.9 to 7.9 ps, not to the
+  1.6 ps of T16. u_part2, u_part3, u_part6 and u_part7 are the later pins, and the
+  missing flat endpoint launches in u_part7.
+- The top's hold at FF passes by 3.3 ps (S26, src_in_first to u_srcload/entry_last;
+  3.0 ps in S24). Two src_in_first paths had no pin with room for a buffer (19.3 ps
+  of setup at SS at u_srcload/_640_/D against the 40 ps that the fast stage asks),
+  and the last trim, at +3.35 ps, swapped nothing.
+- In release 1.0 the trim's last setup check printed a worst setup of -1214.30 ps
+  after taking back two or more cells (T17, T18A, T18; -1142.67 ps in T16). Probe
+  T18B traced it to the incremental worst slack that report_worst_slack keeps across
+  cell swaps in one session: on the same database, a path report and a full timing
+  update read +3.46 ps (runs/runs.rst, section 33). T19's last trim took back no
+  cell. The print stays in the flow as it is.
+- Six scan output ports reach 389.1 to 472.5 ps of slew at SS behind BUFx16f
+  drivers on long wires (T19's slew list; five of 376.2 to 466.4 ps in T16 to T18);
+  the sign-off command holds ports to no slew limit, since the SDC sets none, and
+  the chip's scan pads see that edge.
 - The ECO's long-wire step left nets whose far loads stand on more than one side
-  of the driver (16 in T13 and T14, 15 in T16 to T18); none of them is over the
-  slew limit in S24.
+  of the driver (17 in T19, 15 in T16 to T18); none of them is over the slew limit
+  in S26.
 - The partition's flow stamps name the previous stage's stamp by its full path, so a
   checkout at another path rebuilds the partition from its floorplan; the top's
   stamps strip the paths.
@@ -140,8 +152,8 @@ figure:
   300,000 reads, none of a changed word). The partition bench tb/sft_part_tb.sv kills
   a seventh, the status reset, but extra benches do not count at a release. The
   partition's three bench runs use lane 0 lightly (lane 0 is inactive in
-  test=few and no lane is active in test=probe), so its control score, 16 of 20
-  against a bar of 14, has little margin.
+  test=few and no lane is active in test=probe), so its control score, 17 of 20
+  in S25 (16 in S23) against a bar of 14, has little margin.
 
 ## Release
 
@@ -160,9 +172,12 @@ of that commit from an empty build folder, from 01:59 to 07:46 (5 h 46 min) on t
 - The layout checks of both levels and the scan shift simulation on both final
   netlists pass.
 
-Each figure of the table above names its run; its timing, routing, IR drop, outline,
-scan, mutant and coverage figures of both levels come from that make signoff.
-Commits after 09ae19e change records and documents only.
+Release 1.0's figures are those of S23, S24 and X10 (runs/runs.rst, section 34); the
+table above gives main's, and names release 1.0 where they differ. Commit b4c3051
+changed the RTL and testbench after the release, so release 1.0 carries the two
+register-port faults that it mends: its AXI write readies fall between axi_aclk edges
+when core_rst_n falls alone, and its meter reads return the old values for up to
+three axi_aclk cycles after a METER_CLEAR write.
 
 The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at SS,
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
@@ -172,8 +187,8 @@ against the netlist. They were built in the release run from its databases and S
 and S24, and their check passed (HANDOFF PASS); nothing of them is committed. To
 build them again: `make signoff`, then `make handoff`.
 
-Every open item of the Status section above stands as a listed miss of release 1.0,
-with its best figure and cause there.
+Every open item of the Status section above that names release 1.0 or its runs
+stands as a listed miss of release 1.0, with its best figure and cause there.
 
 ## Tools
 
