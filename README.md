@@ -21,7 +21,7 @@ by 5.4 ps at one partition crossing at SS, and the partition clock pins spread 1
 at SS against 10 ps, so main is not signed off in flat timing. The figures below are
 those of main unless a row names release 1.0.
 
-![Routed top level of T18, release 1.0, the databases of S24 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
+![Routed top level of T19, the databases of S26 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
