@@ -84,6 +84,9 @@ figure:
   buffers of the top's placement repair with 134 to 194 ps of slew. The top's ECO
   and trim judge partition crossings on the partition's views, so none of its steps
   saw the miss. Every other session and crossing meets (runs/runs.rst, section 35).
+  Probe X11B, flat timing at SS alone on a copy of S26's netlist with those three
+  buffers made LVT (the same footprint), read +4.3 ps with no failing endpoint; it
+  is not a sign-off, and hold at FF was not run on it.
 - The partition clock pins of T19 spread 12.8 ps at SS (338.5 to 351.3 ps early) and
   8.3 ps at FF, against the specification's 10 ps; the ECO's three leg buffers took
   the gap between the two legs' mean latest arrivals from 65.9 to 7.9 ps, not to the
