@@ -167,7 +167,8 @@ of that commit from an empty build folder, from 01:59 to 07:46 (5 h 46 min) on t
 - sft_part: S23 SIGNOFF PASS (28 checks), recorded into runs/signoff.csv with every
   figure unchanged; release run R6 (`signoff run signoff/sft_part.toml --release`)
   SIGNOFF PASS with 29 checks, the record among them.
-- sft_top: S24 SIGNOFF PASS (29 checks), recorded into runs/signoff.csv; release
+- sft_top: S24 SIGNOFF PASS (29 checks), then recorded into runs/signoff.csv, where
+  S26's record has since replaced it; release
   run R7 (`signoff run signoff/sft_top.toml --release`) SIGNOFF PASS with 30
   checks, the record among them.
 - Flat timing X10: setup +4.6 ps and hold +16.7 ps in mode func at SS, setup +186.2
