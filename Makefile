@@ -57,7 +57,7 @@ clean:
 # Final netlists by default. The top links the partition's netlist into each
 # of its partition instances.
 SCAN_PART_NETLIST ?= build/sft_part/results/asap7/sft_part/eco/6_final.v
-SCAN_TOP_NETLIST  ?= build/sft_top/results/asap7/sft_top/eco/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_SIGNED)/6_final.v
 
 .PHONY: scan-test scan-test-part scan-test-top scan-test-fault
 scan-test: scan-test-part scan-test-top
@@ -242,7 +242,7 @@ HANDOFF_THREADS      ?= 2
 HANDOFF_COMMIT              := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo -modified)
 HANDOFF_PART_RUN            ?= part-eco
 HANDOFF_PART_COMMIT         ?= $(HANDOFF_COMMIT)
-HANDOFF_TOP_RUN             ?= top-eco
+HANDOFF_TOP_RUN             ?= top-retrim
 HANDOFF_TOP_COMMIT          ?= $(HANDOFF_COMMIT)
 HANDOFF_PART_SIGNOFF_RUN    ?= signoff-part
 HANDOFF_PART_SIGNOFF_COMMIT ?= $(HANDOFF_COMMIT)
@@ -270,9 +270,9 @@ handoff:
 	$(call handoff_copy,sft_part.gds,sft_part,gds,-,-,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_FINAL).gds)
 	$(call handoff_copy,sft_part.v,sft_part,netlist,-,-,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_FINAL).v)
 	$(call handoff_copy,sft_part.lef,sft_part,lef,-,-,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part.lef)
-	$(call handoff_copy,sft_part_SS.lib,sft_part,liberty,-,SS,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_slow.lib)
-	$(call handoff_copy,sft_part_TT.lib,sft_part,liberty,-,TT,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_typical.lib)
-	$(call handoff_copy,sft_part_FF.lib,sft_part,liberty,-,FF,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_fast.lib)
+	$(call handoff_copy,sft_part_SS.lib,sft_part,liberty,-,SS,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_slow_clkslew.lib)
+	$(call handoff_copy,sft_part_TT.lib,sft_part,liberty,-,TT,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_typical_clkslew.lib)
+	$(call handoff_copy,sft_part_FF.lib,sft_part,liberty,-,FF,$(HANDOFF_PART_RUN),$(HANDOFF_PART_COMMIT),$(HANDOFF_PART_VIEWS)/sft_part_fast_clkslew.lib)
 	$(call handoff_copy,sft_top.gds,sft_top,gds,-,-,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),$(HANDOFF_TOP_FINAL).gds)
 	$(call handoff_copy,sft_top.v,sft_top,netlist,-,-,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),$(HANDOFF_TOP_FINAL).v)
 
@@ -284,7 +284,7 @@ handoff:
 	for entry in SS:slow TT:typical FF:fast; do \
 	  corner=$${entry%:*}; \
 	  HANDOFF_TASK=timing HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef \
-	  HANDOFF_PART_LIB=$(HANDOFF_PART_VIEWS)/sft_part_$${entry#*:}.lib \
+	  HANDOFF_PART_LIB=$(HANDOFF_PART_VIEWS)/sft_part_$${entry#*:}_clkslew.lib \
 	    $(call handoff_views,sft_top,$(HANDOFF_TOP_FINAL)) > $(HANDOFF_DIR)/logs/sft_top_$$corner.log 2>&1 || \
 	    { tail -5 $(HANDOFF_DIR)/logs/sft_top_$$corner.log; exit 1; }; \
 	  $(call handoff_entry,sft_top_$$corner.lib,sft_top,liberty,-,$$corner,handoff,$(HANDOFF_COMMIT),$(HANDOFF_TOP_FINAL).odb); \
@@ -296,7 +296,7 @@ handoff:
 	  else final=$(HANDOFF_TOP_FINAL); signoff=$(HANDOFF_TOP_SIGNOFF); fi; \
 	  for mode in func shift; do \
 	    HANDOFF_TASK=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=SS HANDOFF_SDC=constraints/$$level.$$mode.sdc \
-	    HANDOFF_SPEF=$$signoff/parasitics/SS.spef HANDOFF_PART_LIB=$(HANDOFF_PART_VIEWS)/sft_part_slow.lib \
+	    HANDOFF_SPEF=$$signoff/parasitics/SS.spef HANDOFF_PART_LIB=$(HANDOFF_PART_VIEWS)/sft_part_slow_clkslew.lib \
 	      $(call handoff_views,$$level,$$final) > $(HANDOFF_DIR)/logs/$${level}_$$mode.log 2>&1 || \
 	      { tail -5 $(HANDOFF_DIR)/logs/$${level}_$$mode.log; exit 1; }; \
 	    $(call handoff_entry,$${level}_$$mode.sdc,$$level,sdc,$$mode,SS,handoff,$(HANDOFF_COMMIT),constraints/$$level.$$mode.sdc); \
@@ -327,7 +327,7 @@ SIGNOFF_TOP_RUN  = $(SIGNOFF) run signoff/sft_top.toml -j $(CHECK_THREADS) $(SIG
 .PHONY: flow signoff signoff-part signoff-top own-checks
 flow: part-eco
 	$(MAKE) part-views
-	$(MAKE) top-eco
+	$(MAKE) top-retrim
 
 signoff-part: part-eco
 	$(SIGNOFF_PART_RUN)
@@ -353,7 +353,7 @@ signoff:
 	wait $$synth; \
 	if [ "$$(cat $(SIGNOFF_LOGS)/part-flow.status)" = 0 ]; then \
 	  beside signoff-part $(SIGNOFF_PART_RUN) & part=$$!; \
-	  $(MAKE) top-eco; echo $$? > $(SIGNOFF_LOGS)/top-flow.status; \
+	  $(MAKE) top-retrim; echo $$? > $(SIGNOFF_LOGS)/top-flow.status; \
 	  wait $$part; \
 	fi; \
 	if [ "$$(cat $(SIGNOFF_LOGS)/top-flow.status 2>/dev/null)" = 0 ]; then \

@@ -154,6 +154,16 @@ PART_VIEW_RUN     = $(PART_ORFS) FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIP
                     SFT_VIEW_SOURCE=$(SFT_VIEW_SOURCE) SFT_VIEW_DIR=$(PART_VIEWS).new \
                     SFT_VIEW_SDC=$(PART_ROOT)/constraints/sft_part.views.sdc NUM_CORES=4
 
+# A second set of views, sft_part_<corner>_clkslew.lib, takes the clock port's
+# edge at the slew that the top's tree gives the partition's clock pins, in
+# ps: the mean over the eight pins at S26's top, 55.4 ps at SS, 45.5 at TT
+# and 41.2 at FF (make port-budgets prints each pin's slew). The top's flow
+# through its ECO reads the views at an ideal edge; its retrim, its sign-off,
+# the port budgets and the hand-off read the clkslew views.
+PART_CLOCK_SLEW_SLOW    ?= 55
+PART_CLOCK_SLEW_TYPICAL ?= 46
+PART_CLOCK_SLEW_FAST    ?= 41
+
 .PHONY: part-views
 part-views: $(if $(filter 6_final,$(SFT_VIEW_SOURCE)),$(PART_ECO_STAMP),$(PART_CTS_STAMP))
 	rm -rf $(PART_VIEWS).new && mkdir -p $(PART_VIEWS).new
@@ -161,6 +171,10 @@ part-views: $(if $(filter 6_final,$(SFT_VIEW_SOURCE)),$(PART_ECO_STAMP),$(PART_C
 	$(PART_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast
 	$(PART_VIEW_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  RUN_LOG_NAME_STEM=7_views_typical
+	$(PART_VIEW_RUN) CORNERS=slow SFT_VIEW_CLOCK_SLEW=$(PART_CLOCK_SLEW_SLOW) RUN_LOG_NAME_STEM=7_views_slow_clkslew
+	$(PART_VIEW_RUN) CORNERS=fast SFT_VIEW_CLOCK_SLEW=$(PART_CLOCK_SLEW_FAST) RUN_LOG_NAME_STEM=7_views_fast_clkslew
+	$(PART_VIEW_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  SFT_VIEW_CLOCK_SLEW=$(PART_CLOCK_SLEW_TYPICAL) RUN_LOG_NAME_STEM=7_views_typical_clkslew
 	tclsh $(PART_ROOT)/flow/sft_part/abstract_m6.tcl $(PART_VIEWS).new/sft_part_bloated.lef \
 	  $(PART_VIEWS).new/sft_part.lef
 	echo $(SFT_VIEW_SOURCE) > $(PART_VIEWS).new/source.txt

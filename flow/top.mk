@@ -12,8 +12,8 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/sft_top/base
 
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_6_place_repair_timing.odb
-# The signed-off top is the routed database after its ECO stage.
-TOP_SIGNED        := $(TOP_WORK)/results/asap7/sft_top/eco
+# The signed-off top is the routed database after its ECO and retrim stages.
+TOP_SIGNED        := $(TOP_WORK)/results/asap7/sft_top/retrim
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 # DFFHQx4 has no scan twin.
@@ -31,6 +31,7 @@ TOP_PART_DIR := $(PART_VIEWS)
 TOP_PART_LEF  := $(TOP_PART_DIR)/sft_part.lef
 TOP_PART_SLOW := $(TOP_PART_DIR)/sft_part_slow.lib
 TOP_PART_FAST := $(TOP_PART_DIR)/sft_part_fast.lib
+TOP_PART_TYPICAL := $(TOP_PART_DIR)/sft_part_typical.lib
 
 PART_GDS ?= $(TOP_ROOT)/build/sft_part/results/asap7/sft_part/eco/6_final.gds
 
@@ -162,7 +163,7 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO_INPUTS  := $(TOP_STAMPS)/final.sum $(addprefix $(TOP_ROOT)/flow/sft_top/,remaster.tcl eco.tcl eco_route.tcl eco_fast.tcl eco_slew.tcl flat_frame.tcl trim_flat.sdc fastroute.tcl post_drt.tcl) \
                    $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
 TOP_ECO_ORFS     = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='slow typical fast' \
-                   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib'
+                   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_TYPICAL)'
 
 $(eval $(call top_hash,eco,$(TOP_ECO_INPUTS),$(call top_section,Eco) $(TOP_ECO_SOURCE)))
 
@@ -230,10 +231,52 @@ top-trim:
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=slew CORNERS=slow RUN_LOG_NAME_STEM=6_trim_slew
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=holdfix CORNERS=fast RUN_LOG_NAME_STEM=6_trim_hold_fast
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=typical \
-	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_DIR)/sft_part_typical.lib' RUN_LOG_NAME_STEM=6_trim_hold_typical
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_PART_TYPICAL)' RUN_LOG_NAME_STEM=6_trim_hold_typical
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=hold CORNERS=slow RUN_LOG_NAME_STEM=6_trim_hold_slow
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=setupcheck CORNERS=slow SFT_TRIM_SDC=$(TOP_FLAT_TRIM_SDC) RUN_LOG_NAME_STEM=6_trim_setupcheck
 	$(TOP_TRIM_RUN) SFT_TRIM_STEP=apply SFT_TRIM_SUPPLIES=1 RUN_LOG_NAME_STEM=6_trim_apply
+
+# ------------------------------------------------------------------------------
+# Retrim of the routed top at the partitions' clock slew
+# ------------------------------------------------------------------------------
+# The variant retrim starts from copies of the ECO's databases and reads the
+# partition views written at the slew that the top's tree gives their clock
+# pins (part-views), where the flow until here reads them at an ideal edge,
+# which put the partition outputs about 13 ps early at SS. It balances the
+# partition clock legs (legs.tcl: chosen at SS, checked at FF against the
+# specification's 10 ps), runs the trim (top-trim) in that frame, and writes
+# the final report and the merged GDS. Threshold voltage swaps only, so no
+# wire changes.
+TOP_RETRIM_VARIANT := retrim
+TOP_RETRIM_RESULTS := $(TOP_WORK)/results/asap7/sft_top/$(TOP_RETRIM_VARIANT)
+TOP_CLKSLEW_SLOW    := $(TOP_PART_DIR)/sft_part_slow_clkslew.lib
+TOP_CLKSLEW_FAST    := $(TOP_PART_DIR)/sft_part_fast_clkslew.lib
+TOP_CLKSLEW_TYPICAL := $(TOP_PART_DIR)/sft_part_typical_clkslew.lib
+TOP_RETRIM_SETTINGS := TOP_PART_SLOW=$(TOP_CLKSLEW_SLOW) TOP_PART_FAST=$(TOP_CLKSLEW_FAST) \
+                       TOP_PART_TYPICAL=$(TOP_CLKSLEW_TYPICAL) TOP_ECO_VARIANT=$(TOP_RETRIM_VARIANT)
+TOP_RETRIM_ORFS      = $(TOP_ORFS) FLOW_VARIANT=$(TOP_RETRIM_VARIANT) \
+                       PART_LIB_SLOW=$(TOP_CLKSLEW_SLOW) PART_LIB_FAST=$(TOP_CLKSLEW_FAST)
+TOP_LEGS_RUN         = $(TOP_RETRIM_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/sft_top/legs.tcl \
+                       SFT_TRIM_SPEF=$(TOP_RETRIM_RESULTS)/6_final_cuts.spef SFT_LEGS_TARGET=5 SFT_LEGS_LIMIT=10
+TOP_RETRIM_INPUTS   := $(TOP_STAMPS)/eco.sum $(TOP_CLKSLEW_SLOW) $(TOP_CLKSLEW_FAST) $(TOP_CLKSLEW_TYPICAL) \
+                       $(addprefix $(TOP_ROOT)/flow/sft_top/,legs.tcl trim_flat.sdc flat_frame.tcl pre_final_report.tcl) \
+                       $(addprefix $(TOP_ROOT)/flow/common/,trim.tcl extract.tcl read_spef.tcl)
+
+$(eval $(call top_hash,retrim,$(TOP_RETRIM_INPUTS),$(TOP_RETRIM_SETTINGS)))
+
+.PHONY: top-retrim
+top-retrim: $(TOP_STAMPS)/retrim.done
+$(TOP_STAMPS)/retrim.done: $(TOP_STAMPS)/retrim.sum $(TOP_STAMPS)/eco.done
+	rm -rf $(TOP_RETRIM_RESULTS) && mkdir -p $(TOP_RETRIM_RESULTS)
+	cp $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final_cuts.spef) $(TOP_RETRIM_RESULTS)/
+	$(TOP_LEGS_RUN) SFT_LEGS_STEP=choose CORNERS=slow RUN_LOG_NAME_STEM=7_legs_choose
+	$(TOP_LEGS_RUN) SFT_LEGS_STEP=apply SFT_LEGS_DB=6_final RUN_LOG_NAME_STEM=7_legs_apply_final
+	$(TOP_LEGS_RUN) SFT_LEGS_STEP=apply SFT_LEGS_DB=6_1_fill RUN_LOG_NAME_STEM=7_legs_apply_fill
+	$(TOP_LEGS_RUN) SFT_LEGS_STEP=check CORNERS=fast RUN_LOG_NAME_STEM=7_legs_check
+	$(MAKE) --no-print-directory top-trim $(TOP_RETRIM_SETTINGS)
+	$(TOP_RETRIM_ORFS) CORNERS='slow typical fast' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_CLKSLEW_TYPICAL)' \
+	  do-6_report do-gds
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Checks

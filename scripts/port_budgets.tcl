@@ -55,9 +55,10 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 
-# The partition comes in as the timing view that the top was built on
+# The partition comes in as the timing view that the top's sign-off reads,
+# written at the clock slew that the top gives the partition's clock pins
 set view [dict get {SS slow FF fast} $corner]
-read_liberty [need_file [file join $views_dir sft_part_$view.lib] "partition view"]
+read_liberty [need_file [file join $views_dir sft_part_${view}_clkslew.lib] "partition view"]
 
 # ------------------------------------------------------------------------------
 # Netlist and parasitics
@@ -281,7 +282,8 @@ foreach {interface patterns} $interfaces {
 }
 lappend lines ""
 foreach instance $partitions {
-  lappend lines [format "clock pin %-8s early %6.1f ps, late %6.1f ps" $instance $clock_at($instance,min) $clock_at($instance,max)]
+  lappend lines [format "clock pin %-8s early %6.1f ps, late %6.1f ps, slew %5.1f ps" $instance $clock_at($instance,min) $clock_at($instance,max) \
+    [get_property [get_pins $instance/core_clk] slew_max_rise]]
 }
 
 set handle [open [file join $out_dir budgets.txt] w]

@@ -13,9 +13,10 @@ related_clocks = [["core_clk", "axi_aclk"]]
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
-# The routed top after its ECO stage (make top-eco) is the variant eco.
+# The routed top after its ECO and retrim stages (make top-retrim) is the
+# variant retrim.
 [vars]
-variant = "eco"
+variant = "retrim"
 
 [files]
 synth = "build/sft_top/results/asap7/sft_top/base/1_2_yosys.v"
@@ -37,12 +38,13 @@ sdc  = ["constraints/sft_top.shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 # The top reads the partition as its abstract and its timing views, written
-# from the partition's final database one corner a session.
+# from the partition's final database one corner a session, with the clock
+# port's edge at the slew that the top's tree gives the partition's clock pins.
 [[macro]]
 name = "sft_part"
 lef  = "build/sft_part/views/sft_part.lef"
 gds  = "build/sft_part/results/asap7/sft_part/eco/6_final.gds"
-lib  = { slow = "build/sft_part/views/sft_part_slow.lib", typical = "build/sft_part/views/sft_part_typical.lib", fast = "build/sft_part/views/sft_part_fast.lib" }
+lib  = { slow = "build/sft_part/views/sft_part_slow_clkslew.lib", typical = "build/sft_part/views/sft_part_typical_clkslew.lib", fast = "build/sft_part/views/sft_part_fast_clkslew.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -17,7 +17,7 @@ cd "$(dirname "$0")/../.."
 
 level=${1:-}
 part_final=build/sft_part/results/asap7/sft_part/eco/6_final.v
-top_final=build/sft_top/results/asap7/sft_top/eco/6_final.v
+top_final=build/sft_top/results/asap7/sft_top/retrim/6_final.v
 cut_chain=5
 held_chain=9
 
