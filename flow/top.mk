@@ -278,6 +278,23 @@ $(TOP_STAMPS)/retrim.done: $(TOP_STAMPS)/retrim.sum $(TOP_STAMPS)/eco.done
 	  do-6_report do-gds
 	touch $@
 
+# The leg check must fail on a copy of the retrimmed top whose east leg is
+# slowed and whose west leg is fast again (legs_fault.tcl).
+TOP_LEGS_FAULT := $(TOP_WORK)/results/asap7/sft_top/legs_fault
+.PHONY: top-legs-fault
+top-legs-fault: $(TOP_STAMPS)/retrim.done
+	rm -rf $(TOP_LEGS_FAULT) && mkdir -p $(TOP_LEGS_FAULT)
+	cp $(TOP_RETRIM_RESULTS)/leg_swaps.txt $(TOP_LEGS_FAULT)/
+	cd $(TOP_ROOT) && FAULT_SOURCE=$(TOP_RETRIM_RESULTS)/6_final.odb FAULT_ODB=$(TOP_LEGS_FAULT)/6_final.odb \
+	  openroad -exit -no_init -no_splash flow/sft_top/legs_fault.tcl > $(TOP_LEGS_FAULT)/build.log 2>&1
+	if $(TOP_LEGS_RUN) FLOW_VARIANT=legs_fault SFT_LEGS_STEP=check CORNERS=fast RUN_LOG_NAME_STEM=7_legs_fault \
+	  > $(TOP_LEGS_FAULT)/check.log 2>&1; \
+	then echo "leg check passed a faulty copy"; exit 1; fi
+	grep -a "FLW-0961" $(TOP_LEGS_FAULT)/check.log
+	grep -a "FLW-0960.*partition clock pins spread" $(TOP_LEGS_FAULT)/check.log || \
+	  { echo "leg check stopped on the faulty copy for another reason: see $(TOP_LEGS_FAULT)/check.log"; exit 1; }
+	echo "leg check failed on the faulty copy, as it must"
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
