@@ -58,7 +58,8 @@ must be clocked at that arrival. It is given after the table.
    ==========  ==========================  ===========  ===========
 
 These arrivals, in ps, are the mean arrivals at the top's registers that the sign-off
-command took in S26 on the routed top of T19; flat timing X11 reads the same.
+command took in S27 on the routed top of T19 after its retrim (T19R); flat timing X12
+reads the same.
 
 Every input is taken as driven by a BUFx4_ASAP7_75t_R and every output as loading
 10 fF. A port that the table does not name has half the period of its clock.
@@ -74,9 +75,10 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The table below is that of release 1.0's top, T18; it was not written again for T19,
-on which flat timing X11 misses setup at one lane_req crossing by 5.4 ps (README,
-Status). The columns T18 give what the routed top of T18 after its trim needs, from make
+The table below is that of release 1.0's top, T18; it was not written again for T19
+and its retrim T19R, on which flat timing X12 meets at every crossing, the least by
++4.3 ps of setup at SS (the grid inputs of u_part3) and +26.7 ps of hold at FF (the
+grid inputs). The columns T18 give what the routed top of T18 after its trim needs, from make
 port-budgets on the outputs of S24 with the partition's views: the delay that it
 gives against the partition's clock pin, moved to that mean arrival (an input's
 delay less the arrival, an output's plus it), at SS for the maximum and, for an
@@ -149,33 +151,35 @@ drawn by the top's flow: a trunk up the centre channel, a matched tree to the ei
 partition clock pins, and branches for the top's registers and each stream's port
 registers (specification, top clock structure).
 
-The clock arrivals of the routed top (T19 after its trim, the databases of S26) are
-listed below in ps from the clock port, early and late, for each partition clock pin
-(make port-budgets on S26). The mean arrival of the top's registers is given in
-section 2.1.
+The clock arrivals of the routed top (T19 after its retrim T19R, the databases of
+S27) are listed below in ps from the clock port, early and late, for each partition
+clock pin, with the pin's slew (make port-budgets on S27). The mean arrival of the
+top's registers is given in section 2.1.
 
 .. table::
 
-   ==========================  ===============  ===============
-   Arrival                     SS               FF
-   ==========================  ===============  ===============
-   u_part0 clock pin           338.5 to 382.1   222.0 to 250.5
-   u_part1 clock pin           339.2 to 382.8   223.7 to 252.4
-   u_part2 clock pin           351.1 to 394.4   230.0 to 258.2
-   u_part3 clock pin           348.4 to 391.5   227.9 to 256.0
-   u_part4 clock pin           338.5 to 382.0   221.9 to 250.4
-   u_part5 clock pin           340.1 to 383.8   224.6 to 253.4
-   u_part6 clock pin           351.3 to 394.6   230.2 to 258.4
-   u_part7 clock pin           348.3 to 391.4   227.9 to 255.9
-   spread of the early pins    12.8             8.3
-   ==========================  ===============  ===============
+   ==========================  ===============  ===============  ==========  ==========
+   Arrival                     SS               FF               Slew SS     Slew FF
+   ==========================  ===============  ===============  ==========  ==========
+   u_part0 clock pin           348.9 to 393.9   225.6 to 254.6   52.6        37.9
+   u_part1 clock pin           349.6 to 394.6   227.3 to 256.5   62.3        49.2
+   u_part2 clock pin           351.1 to 394.4   230.0 to 258.2   55.0        39.6
+   u_part3 clock pin           348.4 to 391.5   227.9 to 256.0   51.0        36.8
+   u_part4 clock pin           348.9 to 393.8   225.5 to 254.5   52.5        37.7
+   u_part5 clock pin           350.5 to 395.6   228.2 to 257.5   64.3        51.5
+   u_part6 clock pin           351.3 to 394.6   230.2 to 258.4   55.4        40.1
+   u_part7 clock pin           348.3 to 391.4   227.9 to 255.9   50.9        36.6
+   spread of the early pins    3.0              4.7
+   ==========================  ===============  ===============  ==========  ==========
 
-The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin
-(S11, S19). The ECO balances the two legs of the distribution: in T19 its three leg
-buffers took the gap between the legs' mean latest arrival from 65.9 to 7.9 ps at SS.
-The early pins still spread 12.8 ps at SS, over the specification's 10 ps (section
-2.2), with u_part2, u_part3, u_part6 and u_part7 the later; on T18 of release 1.0 they
-spread 3.1 ps.
+The partitions' registers stand 326.3 ps (SS) and 193.7 ps (FF) after their pin in
+the partition's own runs (S11, S19), which take an ideal edge at the pin; with the
+pins' edges above they stand about 14 ps later at SS. The ECO balances the two legs
+of the distribution with whole buffers (in T19 three leg buffers took the gap between
+the legs' mean latest arrival from 65.9 to 7.9 ps at SS), and the retrim then made
+the west leg's buffer clock_west RVT, which took the spread of the early pins from
+12.8 to 3.0 ps at SS and from 8.3 to 4.7 ps at FF, within the specification's 10 ps
+(section 2.2).
 
 3.2 Resets
 ----------
@@ -278,7 +282,11 @@ The timing views are at SS (0.63 V, 100 C), TT and FF. The kit ships no layout f
 the fakeram macros, so their cells in the GDS are empty and the chip must supply the
 real SRAM layouts. The Liberty views are written from an SDC without a driving cell
 on the clock ports, because that cell would otherwise be counted into every arc
-(about 25 ps in ASAP7). Their constraints are scalars taken at a sharp edge, so each
+(about 25 ps in ASAP7). The partition's views take the slew that the top's tree
+gives its clock pin, 55, 46 and 41 ps at SS, TT and FF; the top's views take an
+ideal edge at core_clk and axi_aclk, so their arcs leave out the effect of the
+chip's clock edge at those ports (about 13 ps of insertion at SS for a 55 ps edge
+on the partition's BUFx12 tree). Their constraints are scalars taken at a sharp edge, so each
 data input of the partition carries a max_transition of 320 ps, the limit of the
 cells behind it, which the chip must keep at the partition's pins.
 

@@ -467,8 +467,15 @@ the driver of every pin within 10 ps of the 320 ps slew limit at SS to the next 
 of its kind with twice the drive, and repairs hold at FF with FF alone, where several
 loaded corners hide misses behind the report buffer's clock gate; it leaves the
 stream inputs' hold as the ECO repaired it, since with FF alone it sees no setup at
-SS. All clock
-buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS. The
+SS. A retrim after the fast stage reads the partitions' timing views written at the
+slew that the top's tree gives their clock pins (55, 46 and 41 ps at SS, TT and FF,
+the pins' mean on the routed top), since views written at an ideal edge put every
+partition output about 13 ps early at SS against flat timing. It swaps leg buffers
+of the partition tree between RVT and LVT, the swap that narrows the spread of the
+early pin arrivals most first, while that spread exceeds 5 ps at SS, and stops the
+flow if it exceeds 10 ps at SS or FF; then it runs the trim in that frame. All
+clock buffers are BUFx12 in LVT, which has about a third less delay than RVT at SS,
+except where the retrim has made a leg buffer RVT. The
 partitions' registers are taken to be clocked at the pin arrival plus the middle
 of the view's minimum and maximum clock tree paths. The register branches and the
 clock gate's branch are delayed at their roots by whole buffers until their mean

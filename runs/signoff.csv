@@ -26,12 +26,12 @@ sft_top,core_area_um2,217678
 sft_top,die_area_um2,218687
 sft_top,excepted_endpoints,288
 sft_top,exceptions,14
-sft_top,hold_slack_ns,0.003347
+sft_top,hold_slack_ns,0.00336
 sft_top,iteration_over_bound_cycles,-168
 sft_top,max_delays_ns,15.3333
 sft_top,period_ns,0.88889
 sft_top,power_mw,410.876
-sft_top,setup_slack_ns,0.007617
+sft_top,setup_slack_ns,0.012569
 sft_top,synth_cells,17045
 sft_top,timed_endpoints,16778
 sft_top,wire_length_um,813874

@@ -15,13 +15,14 @@ signoff` from a clean checkout, the partition's sign-off run S23 and the top's S
 end SIGNOFF PASS, so do the release runs R6 and R7, and flat timing (X10, the
 project's own check) meets. Commit b4c3051 then mended two faults of the top's
 register port (Status below), and the top was laid out again from that RTL (T19).
-On main, both levels end SIGNOFF PASS (S25 and S26, `make signoff` at f6ed955), the
-layout checks and the scan shift simulation pass, but flat timing X11 misses setup
-by 5.4 ps at one partition crossing at SS, and the partition clock pins spread 12.8 ps
-at SS against 10 ps, so main is not signed off in flat timing. The figures below are
-those of main unless a row names release 1.0.
+On main, after a retrim of that layout at the partitions' clock slew (T19R,
+`make top-retrim` at 2a7c86a), both levels end SIGNOFF PASS (S25, and S27 for the
+top), flat timing X12 meets in every session, the partition clock pins spread 3.0 ps
+at SS and 4.7 ps at FF, and the layout checks and the scan shift simulation pass, so
+main is signed off at both levels and in flat timing. The figures below are those of
+main unless a row names release 1.0.
 
-![Routed top level of T19, the databases of S26 (make routed-pictures): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
+![Routed top level of T19, the databases of S26 (make routed-pictures; T19R changed two cells' threshold voltage and no shape of this picture): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
 The table gives each target against its latest measured figure, with the run
 (runs/runs.rst) and the commit whose files made it.
@@ -29,20 +30,20 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S25 (f6ed955), the figures of S23 (09ae19e, clean checkout), S11, S19 and S21 |
-| Top timing, same corners | slack >= 0 | setup +7.6 ps at SS (u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149]), +133.5 ps at TT, +180.4 ps at FF; hold +25.8 / +19.6 / +3.3 ps at SS / TT / FF (at FF src_in_first to u_srcload/entry_last); mode shift the same hold | S26 on T19 after its trim, f6ed955 (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | missed: mode func at SS setup -5.4 ps on one endpoint (u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149]) and hold +21.5 ps; at FF setup +181.8 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF) (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF, every session met) | X11 on S25 and S26, f6ed955 |
-| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S26; floorplan note of the clean run at 09ae19e |
+| Top timing, same corners | slack >= 0 | setup +12.6 ps at SS (u_part7 to u_xbar/bank_req_wr_data[405]), +133.5 ps at TT, +180.5 ps at FF; hold +25.8 / +19.6 / +3.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/complete and entry_last); mode shift the same hold; read with the partition views at the clock pins' slew | S27 on T19R, 2a7c86a (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a |
+| Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S27; floorplan note of the clean run at 09ae19e |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S25, make part-layout-check in make signoff at f6ed955 |
-| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S26, make top-layout-check on T19 |
-| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 10,230 to 0, fast stage 278 to 0); routing, DRC and LVS pass at both levels | S25, S26 (T19) |
-| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.006% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.42% | S25, S26 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 20.0 / 20.4 / 24.0 ps at SS / TT / FF and of axi_aclk 9.5 ps at most; missed: partition clock pins spread 12.8 ps at SS (338.5 to 351.3 ps early) and 8.3 ps at FF (release 1.0: 3.1 and 5.2 ps) | S19, S26, make port-budgets on S26 |
-| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T19) those of the ECO's hold repair (534 cells added in the ECO in all), 11 in the fast stage at FF alone and 14 on the source stream's paths, besides those of placement, the tree stage and global route; 9 cells slowed in the first trim and none in the last | P17, E6, T19 |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test in make signoff at f6ed955, on T19 |
-| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 85% of control (80% in S23); top 100%, 90% of control | S25, S26 |
-| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S25, S26 |
+| Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S27, make top-layout-check on T19R |
+| Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 10,230 to 0, fast stage 278 to 0; the retrim routes nothing); routing, DRC and LVS pass at both levels | S25, S27 (T19, T19R) |
+| Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.006% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.42% | S25, S27 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 24.0 ps at most; partition clock pins spread 3.0 ps at SS (348.3 to 351.3 ps early) and 4.7 ps at FF (T19 before its retrim: 12.8 and 8.3 ps; release 1.0: 3.1 and 5.2 ps) | S19, S27, make port-budgets on S27 |
+| Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T19) those of the ECO's hold repair (534 cells added in the ECO in all), 11 in the fast stage at FF alone and 14 on the source stream's paths, besides those of placement, the tree stage and global route; 9 cells slowed in the first trim and none in the last; the retrim made one leg buffer RVT and one cell LVT | P17, E6, T19, T19R |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test-top on T19R (its first build failed under load, runs/runs.rst section 36), make scan-test-part in make signoff at f6ed955 |
+| Testbench mutants | 85% of all, 70% of control | partition 96.7%, 85% of control (80% in S23); top 100%, 90% of control | S25, S27 |
+| Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S25, S27 |
 
 ## Status
 
@@ -67,35 +68,42 @@ Signed off by the sign-off command: release 1.0, both levels, in the clean-check
 `make signoff` at 09ae19e (S23 and S24, release runs R6 and R7, flat timing X10 met).
 On main, after the register port's mend, `make signoff` at f6ed955 (runs/runs.rst,
 section 35) gave SIGNOFF PASS for sft_part in S25, with the figures of S23, and for
-sft_top in S26 on the new layout T19; the layout checks and the scan shift
-simulation pass. Flat timing X11 on S25 and S26 misses, so main is not signed off.
-The top's ECO reads the routed top as sign-off does, with the stream
+sft_top in S26 on the new layout T19, but flat timing X11 missed setup by 5.4 ps at
+one partition crossing: the partition's timing views took an ideal edge at its clock
+port, which put its outputs about 13 ps early at SS. The top's retrim (`make
+top-retrim`, runs/runs.rst section 36) reads views written at the slew that the
+top's tree gives the partition clock pins, balances the partition clock legs by
+threshold voltage, and trims in that frame; on T19 it made clock_west RVT and one
+crossbar cell LVT (T19R). S27, the top's sign-off run on T19R at 2a7c86a, is SIGNOFF
+PASS, and flat timing X12 on S25 and S27 meets in every session, so main is signed
+off at both levels and in flat timing; the layout checks and the scan shift
+simulation pass on T19R. These ran stage by stage (make top-retrim, the sign-off
+command with --record, make port-budgets and make flat-timing), not in one `make
+signoff`. The top's ECO reads the routed top as sign-off does, with the stream
 inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
 routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
 with FF alone, and buffers the source stream's paths in front of the pin with the
 most setup room at SS in flat timing's frame, and its trim makes an RVT cell LVT
-where setup needs it (runs/runs.rst, sections 29 to 35). Open, each with its best
+where setup needs it (runs/runs.rst, sections 29 to 36). Open, each with its best
 figure:
 
-- Flat timing X11 on main misses setup in mode func at SS by 5.4 ps on one endpoint,
-  u_part7/lane_req_wr_data[21] to u_xbar/bank_req_wr_data[149], which S26 reads at
-  +7.6 ps on the partition's timing view. In flat timing the launching register
-  inside u_part7 is clocked at 725.9 ps, and the path crosses three BUFx2 RVT
-  buffers of the top's placement repair with 134 to 194 ps of slew. The top's ECO
-  and trim judge partition crossings on the partition's views, so none of its steps
-  saw the miss. Every other session and crossing meets (runs/runs.rst, section 35).
-  Probe X11B, flat timing at SS alone on a copy of S26's netlist with those three
-  buffers made LVT (the same footprint), read +4.3 ps with no failing endpoint; it
-  is not a sign-off, and hold at FF was not run on it.
-- The partition clock pins of T19 spread 12.8 ps at SS (338.5 to 351.3 ps early) and
-  8.3 ps at FF, against the specification's 10 ps; the ECO's three leg buffers took
-  the gap between the two legs' mean latest arrivals from 65.9 to 7.9 ps, not to the
-  1.6 ps of T16. u_part2, u_part3, u_part6 and u_part7 are the later pins, and the
-  missing flat endpoint launches in u_part7.
-- The top's hold at FF passes by 3.3 ps (S26, src_in_first to u_srcload/entry_last;
-  3.0 ps in S24). Two src_in_first paths had no pin with room for a buffer (19.3 ps
-  of setup at SS at u_srcload/_640_/D against the 40 ps that the fast stage asks),
-  and the last trim, at +3.35 ps, swapped nothing.
+- The top's flow up to its ECO still reads the partition views of the ideal edge,
+  and only the retrim and sign-off read the views at the clock pins' slew, so the
+  ECO repairs partition outputs against arrivals about 13 ps early at SS and leaves
+  the rest to the retrim's threshold voltage swaps (one cell on T19). The slews of
+  those views are fixed in flow/part.mk (55, 46 and 41 ps, the pins' mean on T19);
+  make port-budgets prints each pin's slew (50.9 to 64.3 ps at SS on T19R), and
+  nothing checks the two against each other.
+- The top's own timing views (make handoff) are written with an ideal edge at
+  core_clk and axi_aclk, as the partition's were, so their arcs leave out the chip's
+  clock edge at those ports.
+- The retrim's leg step only swaps buffers between RVT and LVT, about 10 ps of range
+  at SS and 4 ps at FF on one leg buffer; a larger imbalance stops the flow.
+- The top's hold at FF passes by 3.4 ps (S27, src_in_first to u_srcload/complete and
+  entry_last; 3.0 ps in S24). Two src_in_first paths had no pin with room for a
+  buffer (19.3 ps of setup at SS at u_srcload/_640_/D against the 40 ps that the fast
+  stage asks), and T19's last trim and the retrim's, at +3.35 and +3.36 ps, swapped
+  nothing for hold.
 - In release 1.0 the trim's last setup check printed a worst setup of -1214.30 ps
   after taking back two or more cells (T17, T18A, T18; -1142.67 ps in T16). Probe
   T18B traced it to the incremental worst slack that report_worst_slack keeps across
@@ -108,7 +116,11 @@ figure:
   the chip's scan pads see that edge.
 - The ECO's long-wire step left nets whose far loads stand on more than one side
   of the driver (17 in T19, 15 in T16 to T18); none of them is over the slew limit
-  in S26.
+  in S27.
+- make scan-test-top failed once in its build on T19R: the C++ compiler read a
+  header of Verilator's hierarchical build before it was written in full, with the
+  sign-off run's DRC on the machine. The rerun passed; the cause in the build's
+  ordering was not found.
 - The partition's flow stamps name the previous stage's stamp by its full path, so a
   checkout at another path rebuilds the partition from its floorplan; the top's
   stamps strip the paths.
@@ -168,7 +180,7 @@ of that commit from an empty build folder, from 01:59 to 07:46 (5 h 46 min) on t
   figure unchanged; release run R6 (`signoff run signoff/sft_part.toml --release`)
   SIGNOFF PASS with 29 checks, the record among them.
 - sft_top: S24 SIGNOFF PASS (29 checks), then recorded into runs/signoff.csv, where
-  S26's record has since replaced it; release
+  S26's and then S27's records have since replaced it; release
   run R7 (`signoff run signoff/sft_top.toml --release`) SIGNOFF PASS with 30
   checks, the record among them.
 - Flat timing X10: setup +4.6 ps and hold +16.7 ps in mode func at SS, setup +186.2
@@ -209,10 +221,11 @@ command counts as signed off.
 | `make test` | The test command of every landing: model tests, SRAM and four-state tests, the sign-off command's lock, design, bench, coverage and mutant checks, the partition flow through global placement with its floorplan check and early sign-off, and the top's early sign-off |
 | `make signoff` | Both levels from a clean checkout to GDS, the partition's views, a full sign-off run of each level recorded into runs/signoff.csv, and the project's own checks, with the steps that share no files side by side (logs and exit status in build/signoff_logs); it takes hours and runs outside CI |
 | `make flow` | Both levels to GDS and the partition's views, without sign-off |
+| `make top-retrim` | The top's last stage after its ECO: partition clock legs balanced by threshold voltage and the trim, read with the partition views at the clock pins' slew; its variant retrim is the signed-off top |
 | `make part-final`, `make top-final` | Each level's flow to its final database and GDS, stage by stage |
-| `make part-views` | The partition's abstract and its Liberty at SS, TT and FF, one corner a session |
+| `make part-views` | The partition's abstract and its Liberty at SS, TT and FF, one corner a session, once with an ideal clock edge (the top's flow up to its ECO) and once at the slew that the top gives the clock pins (`*_clkslew.lib`: the retrim, sign-off, port budgets and hand-off) |
 | `make own-checks` | The routed layout checks of both levels, the scan shift simulation and flat timing |
-| `make part-layout-fault`, `make top-layout-fault`, `make scan-test-fault` | Each own check on its faulty copies, which it must fail |
+| `make part-layout-fault`, `make top-layout-fault`, `make scan-test-fault`, `make top-legs-fault` | Each own check on its faulty copies, which it must fail |
 | `make ir-sources` | Writes the IR drop feed points of both levels from the top's floorplan |
 | `make cases` | Writes the test grids of tests/cases from the reference model |
 | `make lane-test` | The lane unit bench against the model |
