@@ -109,14 +109,20 @@ python3 tests/scan/scan_chains.py --top $top "${netlist_args[@]}" \
 # -----------------------------------------------------------------------------
 # The top verilates sft_part once, as a hierarchical block. Its eight copies
 # took 21 minutes to verilate flat, and 6 minutes this way.
+# Verilator's makefile for the hierarchical build names the block's
+# verilation as one rule with two targets, so a parallel make verilates the
+# block twice at once, and a compile can read its files half written. The
+# top's build therefore runs one job at a time; verilation keeps three.
 hierarchy=()
+jobs=(-j 3)
 if [ "$level" = top ]; then
   printf '`verilator_config\nhier_block -module "sft_part"\n' > "$out/hierarchy.vlt"
   hierarchy=(--hierarchical "$out/hierarchy.vlt")
+  jobs=(--verilate-jobs 3 --build-jobs 1)
 fi
 
 start=$(date +%s)
-if ! timeout 3600 verilator --binary --timing --timescale 1ps/1ps -j 3 --threads 1 "${hierarchy[@]}" \
+if ! timeout 3600 verilator --binary --timing --timescale 1ps/1ps "${jobs[@]}" --threads 1 "${hierarchy[@]}" \
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
        --top-module sft_scan_tb -Mdir "$out/obj" -I"$out" \
        "$models/asap7_cells.v" tests/scan/sft_scan_cells.v "$out/physical_cells.v" $macros \
