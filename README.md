@@ -16,10 +16,11 @@ end SIGNOFF PASS, so do the release runs R6 and R7, and flat timing (X10, the
 project's own check) meets. Commit b4c3051 then mended two faults of the top's
 register port (Status below), and the top was laid out again from that RTL (T19).
 On main, after a retrim of that layout at the partitions' clock slew (T19R,
-`make top-retrim` at 2a7c86a), both levels end SIGNOFF PASS (S25, and S27 for the
-top), flat timing X12 meets in every session, the partition clock pins spread 3.0 ps
-at SS and 4.7 ps at FF, and the layout checks and the scan shift simulation pass, so
-main is signed off at both levels and in flat timing. The figures below are those of
+`make top-retrim` at 2a7c86a), both levels end SIGNOFF PASS (S27 for the top), flat
+timing X12 meets in every session, and the partition clock pins spread 3.0 ps at SS
+and 4.7 ps at FF. `make signoff` at 6eb4fb0 then ended with exit status 0 (S30 and
+S31 with the same figures, flat timing X14, the layout checks and the scan shift
+simulation), so main is signed off at both levels and in flat timing. The figures below are those of
 main unless a row names release 1.0.
 
 ![Routed top level of T19, the databases of S26 (make routed-pictures; T19R changed two cells' threshold voltage and no shape of this picture): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
@@ -30,8 +31,8 @@ The table gives each target against its latest measured figure, with the run
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S25 (f6ed955), the figures of S23 (09ae19e, clean checkout), S11, S19 and S21 |
-| Top timing, same corners | slack >= 0 | setup +12.6 ps at SS (u_part7 to u_xbar/bank_req_wr_data[405]), +133.5 ps at TT, +180.5 ps at FF; hold +25.8 / +19.6 / +3.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/complete and entry_last); mode shift the same hold; read with the partition views at the clock pins' slew | S27 on T19R, 2a7c86a (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a |
+| Top timing, same corners | slack >= 0 | setup +12.6 ps at SS (u_part7 to u_xbar/bank_req_wr_data[405]), +133.5 ps at TT, +180.5 ps at FF; hold +25.8 / +19.6 / +3.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/complete and entry_last); mode shift the same hold; read with the partition views at the clock pins' slew | S27 on T19R, 2a7c86a, and S31 in make signoff at 6eb4fb0 (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a; X14 in make signoff at 6eb4fb0 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S27; floorplan note of the clean run at 09ae19e |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
@@ -41,7 +42,7 @@ The table gives each target against its latest measured figure, with the run
 | Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.006% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.42% | S25, S27 |
 | Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 24.0 ps at most; partition clock pins spread 3.0 ps at SS (348.3 to 351.3 ps early) and 4.7 ps at FF (T19 before its retrim: 12.8 and 8.3 ps; release 1.0: 3.1 and 5.2 ps) | S19, S27, make port-budgets on S27 |
 | Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T19) those of the ECO's hold repair (534 cells added in the ECO in all), 11 in the fast stage at FF alone and 14 on the source stream's paths, besides those of placement, the tree stage and global route; 9 cells slowed in the first trim and none in the last; the retrim made one leg buffer RVT and one cell LVT | P17, E6, T19, T19R |
-| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test-top on T19R (its first build failed under load, runs/runs.rst section 36), make scan-test-part in make signoff at f6ed955 |
+| Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test-top on T19R with the build of 6eb4fb0 (two earlier builds failed under load, runs/runs.rst section 36), make scan-test-part in make signoff at f6ed955 |
 | Testbench mutants | 85% of all, 70% of control | partition 96.7%, 85% of control (80% in S23); top 100%, 90% of control | S25, S27 |
 | Coverage | 90% of lines and branches | partition bench 100% of lines, 99.0% of branches; top bench 100% of lines and branches | S11, S25, S27 |
 
@@ -75,11 +76,13 @@ top-retrim`, runs/runs.rst section 36) reads views written at the slew that the
 top's tree gives the partition clock pins, balances the partition clock legs by
 threshold voltage, and trims in that frame; on T19 it made clock_west RVT and one
 crossbar cell LVT (T19R). S27, the top's sign-off run on T19R at 2a7c86a, is SIGNOFF
-PASS, and flat timing X12 on S25 and S27 meets in every session, so main is signed
-off at both levels and in flat timing; the layout checks and the scan shift
-simulation pass on T19R. These ran stage by stage (make top-retrim, the sign-off
-command with --record, make port-budgets and make flat-timing), not in one `make
-signoff`. The top's ECO reads the routed top as sign-off does, with the stream
+PASS, and flat timing X12 on S25 and S27 meets in every session. `make signoff` at
+6eb4fb0 (00:33 to 01:53 on the same build folder, which it found up to date through
+top-retrim) ended with exit status 0: S30 and S31 SIGNOFF PASS with the figures of
+S25 and S27, the layout checks and the scan shift simulation pass, and flat timing
+X14 meets. Main is signed off at both levels and in flat timing. An earlier `make
+signoff` at 204b976 ended with exit status 2 only because the scan test's build
+failed, which 6eb4fb0 mended (runs/runs.rst, section 36). The top's ECO reads the routed top as sign-off does, with the stream
 inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
 routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
 with FF alone, and buffers the source stream's paths in front of the pin with the
@@ -117,10 +120,6 @@ figure:
 - The ECO's long-wire step left nets whose far loads stand on more than one side
   of the driver (17 in T19, 15 in T16 to T18); none of them is over the slew limit
   in S27.
-- make scan-test-top failed once in its build on T19R: the C++ compiler read a
-  header of Verilator's hierarchical build before it was written in full, with the
-  sign-off run's DRC on the machine. The rerun passed; the cause in the build's
-  ordering was not found.
 - The partition's flow stamps name the previous stage's stamp by its full path, so a
   checkout at another path rebuilds the partition from its floorplan; the top's
   stamps strip the paths.
@@ -200,7 +199,8 @@ TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/hand
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
 against the netlist. They were built in the release run from its databases and S23
-and S24, and their check passed (HANDOFF PASS); nothing of them is committed. To
+and S24, and on main from T19R after S30 and S31, with the partition's views at the
+clock pins' slew; both checks passed (HANDOFF PASS). Nothing of them is committed. To
 build them again: `make signoff`, then `make handoff`.
 
 Every open item of the Status section above that names release 1.0 or its runs
