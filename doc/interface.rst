@@ -112,7 +112,7 @@ that register being free and on no complete frame waiting for its grid (one fram
 wait), never on grid ingest in the same cycle: it is low from a frame's 360th word
 until its grid starts. A frame counts as waiting from the slot start after its last
 word has been written. Source load takes one word per slot while grid ingest does not
-transfer, and two in the first slot after its word register has been empty.
+transfer, and at most two in the first slot after its word register has been empty.
 
 2.3 Report
 ----------
@@ -135,7 +135,9 @@ rpt_out_last the last word, which is the header itself when no lane is active.
    lane 2nd    31:0    channel power P of the last iteration (spec 3.4)
    ==========  ======  =========================================================
 
-Unlisted bits are 0. A grid ends at the first slot start after its last bank write.
+Unlisted bits are 0. A grid ends at the first slot start after its last bank write
+(slot 1,760 (I - 1) + 1,745 of the grid with three-cycle slots and 1,760 (I - 1) + 1,746
+with two-cycle slots, for I iterations; spec section 2.4).
 The report is then copied into the report buffer, and rpt_out_valid rises two core
 cycles after that slot start. GRID_COUNT counts up and the macro is drained. The next
 grid may start from that slot on, on a multiple of 8 slots. The report buffer holds

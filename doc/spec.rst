@@ -32,6 +32,10 @@ from it as shown below.
    3                  3            5,232 cycles          5,400 cycles
    =================  ===========  ====================  ======================
 
+The single iteration is the 1,744 slots that ITER_CYCLES measures (the interface
+specification, section 3.1). A grid of one iteration lasts from its start to its end
+1,745 slots with three-cycle slots and 1,746 with two-cycle slots (section 2.4).
+
 The value in use is 3. At the first synthesis the partition had 60,477 cells with
 four multipliers and 52,755 with three (section 10), so three brings it nearest its
 planned size.
@@ -109,18 +113,23 @@ With two-cycle slots the data of slot t arrives in the first cycle of slot t + 3
 
 An iteration has 1,720 request slots followed by a gap of 40 slots, so the iteration
 period is 1,760 slots. The gap covers the frequency update of section 3.5. The last
-write of an iteration is issued in slot 1,743, so a single iteration ends 1,744 slots
-after its start. A grid of I iterations lasts 1,760 (I - 1) + 1,744 slots.
+write of an iteration is issued in slot 1,743 and is performed at the bank after the
+stages of section 2.3. A grid ends at the first slot start after its last write has
+been performed at the bank: the start of slot 1,760 (I - 1) + 1,745 of the grid
+with three-cycle slots and 1,760 (I - 1) + 1,746 with two-cycle slots, for I
+iterations. There STATUS[1] falls, GRID_COUNT counts and the report is copied into
+the report buffer. The slots and cycles from a grid's start to its end are listed
+below.
 
 .. table::
 
-   ==========  ================  ================  =================
-   Iterations  Slots             Cycles (2-cycle)  Cycles (3-cycle)
-   ==========  ================  ================  =================
-   1           1,744             3,488             5,232
-   2           3,504             7,008             10,512
-   4           7,024             14,048            21,072
-   ==========  ================  ================  =================
+   ==========  ================  ================  ================  =================
+   Iterations  Slots (2-cycle)   Cycles (2-cycle)  Slots (3-cycle)   Cycles (3-cycle)
+   ==========  ================  ================  ================  =================
+   1           1,746             3,492             1,745             5,235
+   2           3,506             7,012             3,505             10,515
+   4           7,026             14,052            7,025             21,075
+   ==========  ================  ================  ================  =================
 
 A grid starts only when all of the following hold: a full macro holds its REs, a
 complete source frame is waiting, the previous grid's last write has been performed,
@@ -781,27 +790,31 @@ on the typical-only fakeram model.
 11.1 Iteration time
 -------------------
 
-A lane issues requests in the 1,720 slots of an iteration and writes its last RE back
-24 slots after reading it, in slot 1,743, so a single iteration ends after 1,744
-slots. The gap of 40 slots (section 11.2) makes the period 1,760 slots. Both are
-multiples of 8, so every iteration of a grid starts, like the grid, on a free-running
-slot count that is a multiple of 8. The bound is 1,800 slots for either slot length,
-which leaves 56 slots to a single iteration and 40 to the period.
+A lane issues requests in the 1,720 slots of an iteration and issues the write of its
+last RE 24 slots after reading it, in slot 1,743. A single iteration ends at the first
+slot start after that write has been performed at the bank (section 2.4): after 1,745
+slots with three-cycle slots and 1,746 with two-cycle slots. The gap of 40 slots
+(section 11.2) makes the period 1,760 slots, a multiple of 8, so every iteration of a
+grid starts, like the grid, on a free-running slot count that is a multiple of 8. The
+bound is 1,800 slots for either slot length, which leaves 54 slots to a single
+iteration with two-cycle slots, 55 with three-cycle slots, and 40 to the period.
 
 The cycle counts for both slot lengths are listed below.
 
 .. table::
 
-   ==============================  =============  =============
-   Core cycles                     2-cycle slots  3-cycle slots
-   ==============================  =============  =============
-   Single iteration, 1,744 slots   3,488          5,232
-   Period, 1,760 slots             3,520          5,280
-   Bound                           3,600          5,400
-   Margin of a single iteration    112            168
-   Margin of the period            80             120
-   Four iterations, 7,024 slots    14,048         21,072
-   ==============================  =============  =============
+   ==============================  ==============  ==============
+   Core cycles                     2-cycle slots   3-cycle slots
+   ==============================  ==============  ==============
+   Single iteration, to its end    3,492 (1,746)   5,235 (1,745)
+   Period, 1,760 slots             3,520           5,280
+   Bound                           3,600           5,400
+   Margin of a single iteration    108             165
+   Margin of the period            80              120
+   Four iterations, to the end     14,052 (7,026)  21,075 (7,025)
+   ==============================  ==============  ==============
+
+The figures in brackets are slots.
 
 The last write of an RE in one iteration comes at least 189 slots before its first
 read in the next, against at least 149 slots between lanes within an iteration
@@ -1071,10 +1084,11 @@ At 0.7 V the macros draw 15.4 mA in each partition and 123 mA in all.
 11.9 Back-to-back grids
 -----------------------
 
-With one iteration a grid and eight active lanes, the last write ends a grid after
-1,744 slots and the report of 17 words follows. The next grid starts on the next
-multiple of 8 slots after the report has been sent, in slot 1,760 at the earliest
-with two-cycle slots and in slot 1,752 with three-cycle slots. In that time the macro
+With one iteration a grid and eight active lanes, a grid ends at the start of slot
+1,745 with three-cycle slots and slot 1,746 with two-cycle slots (section 2.4), and
+the report of 17 words follows. The next grid starts on the next multiple of 8 slots
+after the report has been sent, in slot 1,760 at the earliest with two-cycle slots
+and in slot 1,752 with three-cycle slots. In that time the macro
 of the previous grid is drained (1,716 cycles) and then filled with the next grid
 (1,716 cycles). The cycles per grid are listed below.
 
@@ -1090,9 +1104,10 @@ of the previous grid is drained (1,716 cycles) and then filled with the next gri
 
 The margin holds only while the residual receiver and the FFT do not stall. During
 the drain no macro is free, so grid ingest is held off and source load has every
-cycle that is not the first of a slot. It then takes one word per slot, so a frame
-loads in 360 slots: 1,080 cycles with three-cycle slots and 720 with two-cycle slots,
-within the drain's 1,716.
+cycle that is not the first of a slot. It then takes one word per slot, and at most
+two in the first slot after its word register has been empty, so a frame loads in at
+most 360 slots: at most 1,080 cycles with three-cycle slots and 720 with two-cycle
+slots, within the drain's 1,716.
 
 11.10 Reset lengths
 -------------------

@@ -35,7 +35,7 @@ The table gives each target against its latest measured figure, with the run
 | Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a; X14 in make signoff at 6eb4fb0 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S27; floorplan note of the clean run at 09ae19e |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
-| Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles, on RTL and netlists | S11, S13 |
+| Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles as ITER_CYCLES measures it (1,744 slots), on RTL and netlists | S11, S13 |
 | Partition outline | aspect 1.5 to 2, 54% routed, at most 19,870 um2 | 104.112 x 190.464 um (1.83), 19,830 um2, 53.66% routed | S11, S25, make part-layout-check in make signoff at f6ed955 |
 | Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S27, make top-layout-check on T19R |
 | Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 10,230 to 0, fast stage 278 to 0; the retrim routes nothing); routing, DRC and LVS pass at both levels | S25, S27 (T19, T19R) |
