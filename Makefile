@@ -113,20 +113,38 @@ PORT_VIEWS    ?= build/sft_part/views
 PORT_DIR      ?= build/port_budgets
 PORT_SESSIONS ?= func_SS func_FF
 PORT_THREADS  ?= 2
+# The clock slew of the partition's clkslew views at each corner, which the
+# mean slew of the eight clock pins must meet within 5 ps
+PORT_SLEW_SS  ?= $(PART_CLOCK_SLEW_SLOW)
+PORT_SLEW_FF  ?= $(PART_CLOCK_SLEW_FAST)
 
 .PHONY: port-budgets
 port-budgets:
 	mkdir -p $(PORT_DIR)
 	status=0; \
 	for session in $(PORT_SESSIONS); do \
-	  PORT_MODE=$${session%_*} PORT_CORNER=$${session#*_} PORT_DIR=$(PORT_DIR) \
+	  corner=$${session#*_}; \
+	  PORT_MODE=$${session%_*} PORT_CORNER=$$corner PORT_DIR=$(PORT_DIR) \
 	  PORT_TOP_OUT=$(PORT_TOP_OUT) PORT_VIEWS=$(PORT_VIEWS) \
+	  PORT_VIEW_SLEW=$$(if [ $$corner = SS ]; then echo $(PORT_SLEW_SS); else echo $(PORT_SLEW_FF); fi) \
 	  sta -threads $(PORT_THREADS) -no_init -no_splash -exit scripts/port_budgets.tcl \
 	    > $(PORT_DIR)/$$session.log 2>&1 || status=1; \
 	  grep -E "^(parasitics|PORT FAIL|Error)" $(PORT_DIR)/$$session.log; \
 	  if [ -f $(PORT_DIR)/$$session/budgets.txt ]; then cat $(PORT_DIR)/$$session/budgets.txt; fi; \
 	done; \
 	exit $$status
+
+# The slew check must fail when the view's slew stands 15 ps from the pins'
+# mean at SS, with the same netlist and parasitics.
+.PHONY: port-budgets-fault
+port-budgets-fault:
+	rm -rf build/port_budgets_fault
+	if $(MAKE) --no-print-directory port-budgets PORT_DIR=build/port_budgets_fault PORT_SESSIONS=func_SS \
+	  PORT_SLEW_SS=$$(( $(PART_CLOCK_SLEW_SLOW) + 15 )) > build/port_budgets_fault.log 2>&1; \
+	then echo "port budgets passed a view slew 15 ps off"; exit 1; fi
+	grep "PORT FAIL: the partition clock pins' mean slew" build/port_budgets_fault.log || \
+	  { echo "port budgets failed for another reason: see build/port_budgets_fault.log"; exit 1; }
+	echo "port budgets failed on a view slew 15 ps off, as they must"
 
 # ------------------------------------------------------------------------------
 # Round trip table
@@ -336,15 +354,16 @@ signoff-top: flow
 	$(SIGNOFF_TOP_RUN)
 
 own-checks: flow
-	$(MAKE) part-layout-check top-layout-check scan-test flat-timing
+	$(MAKE) part-layout-check top-layout-check scan-test port-budgets flat-timing
 
 # Every step runs that its inputs allow, and the target fails at the end if
 # any step failed or could not run. Steps that share no files run side by
 # side, each with its log and exit status in build/signoff_logs: the top's
 # synthesis beside the partition's flow, the partition's sign-off beside the
 # top's flow, and the layout checks and the scan test beside the top's
-# sign-off. The top's sign-off reads the partition's verdict, and flat timing
-# reads both sign-off runs, so each waits for what it reads.
+# sign-off. The top's sign-off reads the partition's verdict, the port
+# budgets read the top's sign-off run, and flat timing reads both sign-off
+# runs, so each waits for what it reads.
 signoff:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	beside() { step=$$1; shift; "$$@" > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; }; \
@@ -360,10 +379,11 @@ signoff:
 	  beside layout-scan $(MAKE) part-layout-check top-layout-check scan-test & checks=$$!; \
 	  $(SIGNOFF_TOP_RUN); echo $$? > $(SIGNOFF_LOGS)/signoff-top.status; \
 	  wait $$checks; \
+	  beside port-budgets $(MAKE) port-budgets; \
 	  $(MAKE) flat-timing; echo $$? > $(SIGNOFF_LOGS)/flat-timing.status; \
 	fi; \
 	status=0; \
-	for step in top-synth part-flow signoff-part top-flow signoff-top layout-scan flat-timing; do \
+	for step in top-synth part-flow signoff-part top-flow signoff-top layout-scan port-budgets flat-timing; do \
 	  result=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo "not run"); \
 	  echo "$$step: exit $$result"; \
 	  [ "$$result" = 0 ] || status=1; \

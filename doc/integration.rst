@@ -75,51 +75,49 @@ delays below are those of constraints/sft_part.func.sdc and of the partition's
 sign-off configuration, in ps outside the partition; mode shift keeps the minimums
 and takes 70% of the 10 ns shift period as every maximum.
 
-The table below is that of release 1.0's top, T18; it was not written again for T19
-and its retrim T19R, on which flat timing X12 meets at every crossing, the least by
-+4.3 ps of setup at SS (the grid inputs of u_part3) and +26.7 ps of hold at FF (the
-grid inputs). The columns T18 give what the routed top of T18 after its trim needs, from make
-port-budgets on the outputs of S24 with the partition's views: the delay that it
-gives against the partition's clock pin, moved to that mean arrival (an input's
+The columns T19R give what the routed top of T19R needs, from make port-budgets on
+the outputs of S27 with the partition's views at the clock pins' slew: the delay that
+it gives against the partition's clock pin, moved to that mean arrival (an input's
 delay less the arrival, an output's plus it), at SS for the maximum and, for an
 input, at FF for the minimum. The flat columns give the worst crossing of the
-interface in flat timing X10 on S23 and S24, setup in mode func at SS and hold at
-FF, with every partition's netlist and extracted parasitics.
+interface in flat timing X12 on S25 and S27 (X14 in make signoff at 6eb4fb0 gave the
+same figures), setup in mode func at SS and hold at FF, with every partition's
+netlist and extracted parasitics.
 
 .. table::
 
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   Interface       Dir  Max  Min  Top path of the worst pin (T18)                   T18 SS   T18 FF   Flat   Flat
+   Interface       Dir  Max  Min  Top path of the worst pin (T19R)                  T19R SS  T19R FF  Flat   Flat
                                                                                                       setup  hold
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
-   bank_req\_\*    in   560  5    u_xbar forward register to u_part7                439.2    -13.3    148.2  55.5
-   lane_rsp\_\*    in   535  0    u_xbar return register to u_part4                 464.8    -10.2    115.2  71.9
-   bank_rsp\_\*    out  625  -5   u_part4 to the u_xbar return register             673.7    -        30.5   88.9
-   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            668.7    -        30.5   89.7
-   grid inputs     in   675  5    u_write_bus to u_part3                            682.8    -5.0     9.2    32.8
-   grid_rd_data    out  725  -5   u_part4 to the u_drain merge register             616.5    -        157.6  64.2
-   src\_\*         in   635  15   u_write_bus to u_part3                            607.6    -1.9     47.7   48.9
-   ctl\_\*         in   630  65   u_ctrl to u_part0 (ctl_slot)                      674.0    -6.4     60.5   13.2
-   sts\_\*         out  425  -55  u_part1 to the u_report buffer                    395.7    -        246.7  60.8
+   bank_req\_\*    in   560  5    u_xbar forward register to u_part7                490.8    -14.6    120.4  60.1
+   lane_rsp\_\*    in   535  0    u_xbar return register to u_part0                 455.8    -7.2     134.8  75.9
+   bank_rsp\_\*    out  625  -5   u_part0 to the u_xbar return register             673.1    -        21.7   82.8
+   lane_req\_\*    out  665  -15  u_part7 to the u_xbar forward register            697.9    -        14.7   72.8
+   grid inputs     in   675  5    u_write_bus to u_part3                            703.1    -10.5    4.3    26.7
+   grid_rd_data    out  725  -5   u_part4 to the u_drain merge register             628.0    -        149.2  66.2
+   src\_\*         in   635  15   u_write_bus to u_part3                            625.5    -3.5     29.0   49.9
+   ctl\_\*         in   630  65   u_ctrl to u_part7 (ctl_iter_run)                  647.0    18.3     94.6   41.9
+   sts\_\*         out  425  -55  u_part4 to the u_report buffer                    440.0    -        271.3  54.9
    scan_in         in   535  65   none in mode func                                 -        -        -      -
    scan_out        out  425  -5   none in mode func                                 -        -        -      -
    ==============  ===  ===  ===  ================================================  =======  =======  =====  =====
 
 The budgets were derived from the top of T5 and, for the grid inputs' maximum, from
-T9 (specification, port budgets). T18 needs more than the maximum on four
-interfaces at SS: the control inputs arrive 44.0 ps after theirs and the grid
-inputs 7.8 ps after theirs, and the crossbar's read data and request outputs need
-48.7 and 3.7 ps more than theirs. Every input kind arrives before its minimum at
-FF, the control inputs by 71.4 ps and the others by 10.0 to 18.3 ps. The partition's own slack beyond its budgets covers every one of
-these: in flat timing X10 every partition crossing meets, the least by +9.2 ps of
-setup (the grid inputs of u_part3) and +13.2 ps of hold (the control inputs). The
-pins' early arrival spans 309.7 to 312.8 ps at SS and 200.3 to 205.5 ps at FF on T18
-(make port-budgets on S24), a spread of 3.1 and 5.2 ps against the specification's
-10 ps, as on T16 (S20) and T17 (S22); T12 spanned 11.5 ps at SS. That run of make port-budgets
-reported drivers without parasitics in each session, which the script lists; on
-S16 they were the outputs of the tree builder's 274 dummy load cells (clkload*) and
-36 AXI input bits that drive nothing (s_axi_wdata, s_axi_wstrb and the low address
-bits), none of them on a crossing.
+T9 (specification, port budgets). T19R needs more than the maximum on five
+interfaces at SS: the grid inputs arrive 28.1 ps after theirs and the control inputs
+17.0 ps after theirs, and the crossbar's read data outputs, the request outputs and
+the status outputs need 48.1, 32.9 and 15.0 ps more than theirs. Every input kind
+arrives before its minimum at FF, the control inputs by 46.7 ps and the others by
+7.2 to 19.6 ps. The partition's own slack beyond its budgets covers every one of
+these: in flat timing X12 every partition crossing meets, the least by +4.3 ps of
+setup (the grid inputs of u_part3) and +26.7 ps of hold (the grid inputs). The
+pins' early arrival spans 348.3 to 351.3 ps at SS and 225.5 to 230.2 ps at FF on
+T19R (make port-budgets on S27), a spread of 3.0 and 4.7 ps against the
+specification's 10 ps. That run of make port-budgets reported 313 drivers without
+parasitics in each session, which the script lists: the outputs of the tree
+builder's 277 dummy load cells (clkload*) and 36 AXI input bits that drive nothing
+(s_axi_wdata, s_axi_wstrb and the low address bits), none of them on a crossing.
 
 The top's own ports, the clock latencies and the skew between the partitions'
 clock pins, from the same run, are given in section 3.1.

@@ -35,9 +35,21 @@ set views_dir [setting PORT_VIEWS build/sft_part/views]
 set port_dir  [setting PORT_DIR build/port_budgets]
 set out_dir   [file join $port_dir ${mode}_$corner]
 
+# The clock slew at which the partition's clkslew view of this corner was
+# written (PART_CLOCK_SLEW_SLOW or _FAST), and how far the mean slew of the
+# eight clock pins may stand from it. The views' arcs move by about 0.26 ps
+# for each ps of clock slew (14.4 ps at 55 ps), so 5 ps keeps the error of the
+# views' arcs near 1.3 ps, against 4.3 ps of setup in flat timing X12.
+set view_slew [setting PORT_VIEW_SLEW ""]
+set slew_tolerance [setting PORT_SLEW_TOLERANCE 5]
+
 if {$mode ni {func shift}}           { fail "PORT_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}}              { fail "PORT_CORNER is $corner, not SS or FF" }
 if {![info exists ::env(FLOW_HOME)]} { fail "FLOW_HOME is not set" }
+if {![string is double -strict $view_slew]} {
+  fail "PORT_VIEW_SLEW is '$view_slew', not the clock slew in ps at which the partition's view was written"
+}
+if {![string is double -strict $slew_tolerance]} { fail "PORT_SLEW_TOLERANCE is '$slew_tolerance', not a number" }
 file mkdir $out_dir
 
 # Setup is judged at the slow corner and hold at the fast one
@@ -281,12 +293,27 @@ foreach {interface patterns} $interfaces {
   }
 }
 lappend lines ""
+set slews {}
 foreach instance $partitions {
-  lappend lines [format "clock pin %-8s early %6.1f ps, late %6.1f ps, slew %5.1f ps" $instance $clock_at($instance,min) $clock_at($instance,max) \
-    [get_property [get_pins $instance/core_clk] slew_max_rise]]
+  set slew [expr {[get_property [get_pins $instance/core_clk] slew_max_rise]}]
+  lappend slews $slew
+  lappend lines [format "clock pin %-8s early %6.1f ps, late %6.1f ps, slew %5.1f ps" $instance $clock_at($instance,min) $clock_at($instance,max) $slew]
 }
+if {[llength $slews] != 8} {
+  fail "[llength $slews] partition clock pins were read, not 8"
+}
+set slew_mean [expr {[tcl::mathop::+ {*}$slews] / 8.0}]
+set slew_error [expr {$slew_mean - $view_slew}]
+set slew_verdict [expr {abs($slew_error) <= $slew_tolerance ? "meets" : "fails"}]
+lappend lines [format "clock pin slew mean %.1f ps, view written at %.1f ps, difference %+.1f ps, limit %.1f ps: %s" \
+  $slew_mean $view_slew $slew_error $slew_tolerance $slew_verdict]
 
 set handle [open [file join $out_dir budgets.txt] w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
+
+if {$slew_verdict ne "meets"} {
+  fail [format "the partition clock pins' mean slew is %.1f ps, %+.1f ps from the %.1f ps of the partition's view" \
+    $slew_mean $slew_error $view_slew]
+}

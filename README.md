@@ -94,9 +94,11 @@ figure:
   and only the retrim and sign-off read the views at the clock pins' slew, so the
   ECO repairs partition outputs against arrivals about 13 ps early at SS and leaves
   the rest to the retrim's threshold voltage swaps (one cell on T19). The slews of
-  those views are fixed in flow/part.mk (55, 46 and 41 ps, the pins' mean on T19);
-  make port-budgets prints each pin's slew (50.9 to 64.3 ps at SS on T19R), and
-  nothing checks the two against each other.
+  those views are fixed in flow/part.mk (55, 46 and 41 ps, the pins' mean on T19).
+  make port-budgets, now a step of make signoff, fails when the eight pins' mean
+  slew stands more than 5 ps from the view's at SS or FF (on S31: 55.5 ps against
+  55 at SS, 41.2 against 41 at FF; make port-budgets-fault shows it failing at
+  70 ps); single pins range from 50.9 to 64.3 ps at SS, and TT is not checked.
 - The top's own timing views (make handoff) are written with an ideal edge at
   core_clk and axi_aclk, as the partition's were, so their arcs leave out the chip's
   clock edge at those ports.
@@ -224,8 +226,9 @@ command counts as signed off.
 | `make top-retrim` | The top's last stage after its ECO: partition clock legs balanced by threshold voltage and the trim, read with the partition views at the clock pins' slew; its variant retrim is the signed-off top |
 | `make part-final`, `make top-final` | Each level's flow to its final database and GDS, stage by stage |
 | `make part-views` | The partition's abstract and its Liberty at SS, TT and FF, one corner a session, once with an ideal clock edge (the top's flow up to its ECO) and once at the slew that the top gives the clock pins (`*_clkslew.lib`: the retrim, sign-off, port budgets and hand-off) |
-| `make own-checks` | The routed layout checks of both levels, the scan shift simulation and flat timing |
-| `make part-layout-fault`, `make top-layout-fault`, `make scan-test-fault`, `make top-legs-fault` | Each own check on its faulty copies, which it must fail |
+| `make own-checks` | The routed layout checks of both levels, the scan shift simulation, the port budgets and flat timing |
+| `make port-budgets` | The top's side of every partition crossing at SS and FF, each partition clock pin's arrival and slew, and a check that the pins' mean slew is within 5 ps of the partition view's |
+| `make part-layout-fault`, `make top-layout-fault`, `make scan-test-fault`, `make top-legs-fault`, `make port-budgets-fault` | Each own check on its faulty copies or settings, which it must fail |
 | `make ir-sources` | Writes the IR drop feed points of both levels from the top's floorplan |
 | `make cases` | Writes the test grids of tests/cases from the reference model |
 | `make lane-test` | The lane unit bench against the model |
