@@ -26,7 +26,8 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, never on dates. Its
 # stamp is named by a hash of its input files, of its own section of
-# config.mk and of the previous stage's stamp, and the stage also reruns
+# config.mk and of the previous stage's stamp name without its folder, so a
+# checkout at another path finds the same stamps, and the stage also reruns
 # when its database is missing.
 part_hash = $(shell (cat $(1); sed -n '/^# $(2)$$/,/^# [A-Z][a-z]*$$/p' $(PART_CONFIG); echo $(3)) | sha256sum | cut -c1-16)
 
@@ -50,12 +51,12 @@ PART_FINAL_INPUTS     := /dev/null
 # the bench runs listed there are no input.
 PART_DESIGN_SYNTH := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *d["inc"])' $(PART_ROOT)/designs/sft_part.json)
 PART_SYNTH_STAMP     := $(PART_STAMPS)/synth-$(call part_hash,$(PART_SYNTH_INPUTS),Design,$(shell (sed '/^# Floorplan$$/,$$d' $(PART_CONFIG); echo '$(PART_DONT_USE) $(PART_DESIGN_SYNTH)') | sha256sum))
-PART_FLOORPLAN_STAMP := $(PART_STAMPS)/floorplan-$(call part_hash,$(PART_FLOORPLAN_INPUTS),Floorplan,$(PART_SYNTH_STAMP))
-PART_PLACE_STAMP     := $(PART_STAMPS)/place-$(call part_hash,$(PART_PLACE_INPUTS),Placement,$(PART_FLOORPLAN_STAMP))
-PART_REPORT_STAMP    := $(PART_STAMPS)/report-$(call part_hash,$(PART_REPORT_INPUTS),Reports,$(PART_PLACE_STAMP))
-PART_CTS_STAMP       := $(PART_STAMPS)/cts-$(call part_hash,$(PART_CTS_INPUTS),Clock tree,$(PART_PLACE_STAMP))
-PART_ROUTE_STAMP     := $(PART_STAMPS)/route-$(call part_hash,$(PART_ROUTE_INPUTS),Routing,$(PART_CTS_STAMP))
-PART_FINAL_STAMP     := $(PART_STAMPS)/final-$(call part_hash,$(PART_FINAL_INPUTS),Finish,$(PART_ROUTE_STAMP))
+PART_FLOORPLAN_STAMP := $(PART_STAMPS)/floorplan-$(call part_hash,$(PART_FLOORPLAN_INPUTS),Floorplan,$(notdir $(PART_SYNTH_STAMP)))
+PART_PLACE_STAMP     := $(PART_STAMPS)/place-$(call part_hash,$(PART_PLACE_INPUTS),Placement,$(notdir $(PART_FLOORPLAN_STAMP)))
+PART_REPORT_STAMP    := $(PART_STAMPS)/report-$(call part_hash,$(PART_REPORT_INPUTS),Reports,$(notdir $(PART_PLACE_STAMP)))
+PART_CTS_STAMP       := $(PART_STAMPS)/cts-$(call part_hash,$(PART_CTS_INPUTS),Clock tree,$(notdir $(PART_PLACE_STAMP)))
+PART_ROUTE_STAMP     := $(PART_STAMPS)/route-$(call part_hash,$(PART_ROUTE_INPUTS),Routing,$(notdir $(PART_CTS_STAMP)))
+PART_FINAL_STAMP     := $(PART_STAMPS)/final-$(call part_hash,$(PART_FINAL_INPUTS),Finish,$(notdir $(PART_ROUTE_STAMP)))
 
 .PHONY: part-missing
 part-missing:
@@ -113,7 +114,7 @@ $(PART_FINAL_STAMP): $(if $(wildcard $(PART_RESULTS)/6_final.gds),,part-missing)
 # and GDS steps follow it.
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/sft_part/eco
 PART_ECO_INPUTS  := $(PART_ROOT)/flow/sft_part/eco.tcl $(PART_ROOT)/flow/common/trim.tcl $(PART_ROOT)/flow/common/read_spef.tcl
-PART_ECO_STAMP   := $(PART_STAMPS)/eco-$(call part_hash,$(PART_ECO_INPUTS),Finish,$(PART_FINAL_STAMP))
+PART_ECO_STAMP   := $(PART_STAMPS)/eco-$(call part_hash,$(PART_ECO_INPUTS),Finish,$(notdir $(PART_FINAL_STAMP)))
 PART_ECO_ORFS     = $(PART_ORFS) FLOW_VARIANT=eco NUM_CORES=6
 PART_TRIM_RUN     = $(PART_ECO_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/trim.tcl \
                     SFT_TRIM_SDC=$(PART_ROOT)/constraints/sft_part.func.sdc
