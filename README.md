@@ -9,19 +9,19 @@ residual grid, estimates the channel again from what remains and updates the
 source's frequency offset. The block is built in ASAP7 for 1.125 GHz as eight
 hardened partitions (`sft_part`, one lane and one grid bank with four SRAMs each)
 around a top level (`sft_top`) that holds the 8x8 lane-to-bank crossbar, iteration
-control, the four streams and the AXI4-Lite registers. Release 1.0 (commit 09ae19e,
-Release below) is signed off at both levels and in flat timing: in one `make
-signoff` from a clean checkout, the partition's sign-off run S23 and the top's S24
-end SIGNOFF PASS, so do the release runs R6 and R7, and flat timing (X10, the
-project's own check) meets. Commit b4c3051 then mended two faults of the top's
-register port (Status below), and the top was laid out again from that RTL (T19).
-On main, after a retrim of that layout at the partitions' clock slew (T19R,
-`make top-retrim` at 2a7c86a), both levels end SIGNOFF PASS (S27 for the top), flat
-timing X12 meets in every session, and the partition clock pins spread 3.0 ps at SS
-and 4.7 ps at FF. `make signoff` at 6eb4fb0 then ended with exit status 0 (S30 and
-S31 with the same figures, flat timing X14, the layout checks and the scan shift
-simulation), so main is signed off at both levels and in flat timing. The figures below are those of
-main unless a row names release 1.0.
+control, the four streams and the AXI4-Lite registers. Release 1.1 (commit
+b07b684, tagged v1.1, Release below) is signed off at both levels and in flat
+timing: in `make signoff` at that commit, on a build folder that earlier runs with
+the same files had built (Release below), every step passed, the partition's sign-off
+run S32 and the top's S33 end SIGNOFF PASS, so do the release runs R8 and R9, the
+port budgets meet, and flat timing (X15, the project's own check) meets. It carries
+the mend of two faults of the top's register port (commit b4c3051, Status below),
+the top laid out again from that RTL (T19) and retrimmed at the partitions' clock
+slew (T19R, `make top-retrim`). Release 1.0 (commit 09ae19e, tagged v1.0) was signed
+off in one `make signoff` from a clean checkout with an empty build folder, and
+carries those two faults. The figures
+below are those of main, which has release 1.1's layout, unless a row names release
+1.0.
 
 ![Routed top level of T19, the databases of S26 (make routed-pictures; T19R changed two cells' threshold voltage and no shape of this picture): eight partitions, their SRAM columns and port bands, the spine and the top's M6 bands](runs/sft_top_routed.png)
 
@@ -30,9 +30,9 @@ The table gives each target against its latest measured figure, with the run
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S25 (f6ed955), the figures of S23 (09ae19e, clean checkout), S11, S19 and S21 |
-| Top timing, same corners | slack >= 0 | setup +12.6 ps at SS (u_part7 to u_xbar/bank_req_wr_data[405]), +133.5 ps at TT, +180.5 ps at FF; hold +25.8 / +19.6 / +3.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/complete and entry_last); mode shift the same hold; read with the partition views at the clock pins' slew | S27 on T19R, 2a7c86a, and S31 in make signoff at 6eb4fb0 (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
-| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a; X14 in make signoff at 6eb4fb0 |
+| Partition timing at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty; hold at SS, TT, FF | slack >= 0 | setup +3.6 ps at SS; hold +22.0 / +10.9 / +2.7 ps at SS / TT / FF; mode shift the same or better | S25 (f6ed955) and S32 (release 1.1, b07b684), the figures of S23 (09ae19e, clean checkout), S11, S19 and S21 |
+| Top timing, same corners | slack >= 0 | setup +12.6 ps at SS (u_part7 to u_xbar/bank_req_wr_data[405]), +133.5 ps at TT, +180.5 ps at FF; hold +25.8 / +19.6 / +3.4 ps at SS / TT / FF (at FF src_in_first to u_srcload/complete and entry_last); mode shift the same hold; read with the partition views at the clock pins' slew | S27 on T19R, 2a7c86a; S31 in make signoff at 6eb4fb0; S33 in release 1.1's make signoff at b07b684 (release 1.0, S24: setup +8.9 ps, hold +3.0 ps) |
+| Flat timing, both levels with extracted parasitics | slack >= 0 | mode func at SS setup +4.3 ps (u_write_bus/grid_wr_data[19] to u_part3) and hold +21.5 ps; at FF setup +180.1 ps and hold +3.8 ps; mode shift meets (setup over 7.1 ns, hold +21.5 ps at SS and +3.8 ps at FF); every partition crossing meets, lane_req at +14.7 ps (release 1.0, X10: setup +4.6 ps at SS, hold +3.9 ps at FF; X11 on T19 before its retrim missed by 5.4 ps) | X12 on S25 and S27, 2a7c86a; X14 in make signoff at 6eb4fb0; X15 in release 1.1's make signoff at b07b684 |
 | Round trip, any lane to any bank | at most 6 cycles | 6 on every lane and bank, on the RTL and on the final netlists of both levels (bench and gate-level simulation); in release 1.0 every leg of all 64 pairs meets in flat timing, least +30.5 ps setup at SS and +12.1 ps hold at FF (the floorplan note was not written again for T19) | S25, S27; floorplan note of the clean run at 09ae19e |
 | Slot length | at most 3 cycles | 3 (CMULS_PER_LANE = 3) | S11, S13 |
 | Single iteration | at most 1,800 slots (5,400 cycles) | 5,232 cycles as ITER_CYCLES measures it (1,744 slots), on RTL and netlists | S11, S13 |
@@ -40,7 +40,7 @@ The table gives each target against its latest measured figure, with the run
 | Top outline | square in 218,700 um2, plain channels at most 12 um | 467.64 um square (218,687 um2), 9.936 um channels, edge strips 10.800 and 10.584 um, 74.72 um spine; utilization 74.76% of the die | S27, make top-layout-check on T19R |
 | Router violations | 0 | partition 0 (main route and ECO route); top 0 (main route, ECO route 10,230 to 0, fast stage 278 to 0; the retrim routes nothing); routing, DRC and LVS pass at both levels | S25, S27 (T19, T19R) |
 | Static IR drop | 0.7% partition, 1.8% top, 2.5% together | partition 0.402% (VDD), 0.414% (VSS) fed at the top's M7 crossings; top 0.985% (VDD), 1.006% (VSS) fed at the bumps; the two worst figures added give at most 1.39% and 1.42% | S25, S27 |
-| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 24.0 ps at most; partition clock pins spread 3.0 ps at SS (348.3 to 351.3 ps early) and 4.7 ps at FF (T19 before its retrim: 12.8 and 8.3 ps; release 1.0: 3.1 and 5.2 ps) | S19, S27, make port-budgets on S27 |
+| Clocks | clock pin slew at TT at most 60 ps; port registers within 44.4 ps; partition pins within 10 ps | partition 45.9 ps slew, port skew 7.2 to 9.8 ps; top clock slew 50.3 ps at TT, port register skew of core_clk 24.0 ps at most; partition clock pins spread 3.0 ps at SS (348.3 to 351.3 ps early) and 4.7 ps at FF (T19 before its retrim: 12.8 and 8.3 ps; release 1.0: 3.1 and 5.2 ps) | S19, S27, make port-budgets on S27 and on S33 in release 1.1's make signoff |
 | Hold buffers | none planned | partition 2,213 at the tree stage, 55 at global route, 27 in the ECO, 13 swapped to SLVT in the trim; top (T19) those of the ECO's hold repair (534 cells added in the ECO in all), 11 in the fast stage at FF alone and 14 on the source stream's paths, besides those of placement, the tree stage and global route; 9 cells slowed in the first trim and none in the last; the retrim made one leg buffer RVT and one cell LVT | P17, E6, T19, T19R |
 | Scan chains | at most 600 flops, none crossing a partition | partition 16 of 431 or 432; top 7 of 425 or 426 (core_clk) and 1 of 57 (axi_aclk); shift simulation passes on both final netlists (136 chains, 58,257 flops) | make scan-test-top on T19R with the build of 6eb4fb0 (two earlier builds failed under load, runs/runs.rst section 36), make scan-test-part in make signoff at f6ed955 |
 | Testbench mutants | 85% of all, 70% of control | partition 96.7%, 85% of control (80% in S23); top 100%, 90% of control | S25, S27 |
@@ -80,9 +80,12 @@ PASS, and flat timing X12 on S25 and S27 meets in every session. `make signoff` 
 6eb4fb0 (00:33 to 01:53 on the same build folder, which it found up to date through
 top-retrim) ended with exit status 0: S30 and S31 SIGNOFF PASS with the figures of
 S25 and S27, the layout checks and the scan shift simulation pass, and flat timing
-X14 meets. Main is signed off at both levels and in flat timing. An earlier `make
+X14 meets. An earlier `make
 signoff` at 204b976 ended with exit status 2 only because the scan test's build
-failed, which 6eb4fb0 mended (runs/runs.rst, section 36). The top's ECO reads the routed top as sign-off does, with the stream
+failed, which 6eb4fb0 mended (runs/runs.rst, section 36). Release 1.1 is b07b684:
+`make signoff` there, on the same build folder, passed every step, port budgets
+included (S32, S33, X15), and the release runs R8 and R9 and make handoff passed
+(runs/runs.rst, section 37). Main is signed off at both levels and in flat timing. The top's ECO reads the routed top as sign-off does, with the stream
 inputs in flat timing's frame. A fast stage swaps cells for setup at SS on the
 routed extraction, resizes drivers near the slew limit at SS, repairs hold at FF
 with FF alone, and buffers the source stream's paths in front of the pin with the
@@ -173,6 +176,33 @@ figure:
 
 ## Release
 
+Release 1.1 is commit b07b684, tagged v1.1. `make signoff` ran at that commit from
+02:49 to 04:27 (1 h 38 min) on this machine, in a clone seen at the checkout's own
+path, on the build folder of make signoff at f6ed955 (whose partition flow began
+with an empty build folder) and make top-retrim at 2a7c86a; it found the partition's
+flow and the top's flow through top-retrim up to date by the content of their
+inputs, so no layout was built again (runs/runs.rst, section 37). Every step
+printed exit 0; the target's own exit status was not captured, because the script
+that wrapped it had been stopped while make went on.
+
+- sft_part: S32 SIGNOFF PASS (28 checks) with S25's figures; release run R8
+  (`signoff run signoff/sft_part.toml --release`) SIGNOFF PASS with 29 checks, the
+  record among them.
+- sft_top: S33 SIGNOFF PASS (29 checks) with S27's figures, runs/signoff.csv
+  unchanged; release run R9 (`signoff run signoff/sft_top.toml --release`) SIGNOFF
+  PASS with 30 checks, the record among them.
+- make port-budgets on S33: the partition clock pins' mean slew within 5 ps of the
+  views' (55.5 against 55 ps at SS, 41.2 against 41 ps at FF), spread 3.0 ps at SS
+  and 4.7 ps at FF.
+- Flat timing X15: setup +4.3 ps and hold +21.5 ps in mode func at SS, setup +180.1
+  ps and hold +3.8 ps at FF; mode shift meets.
+- The layout checks of both levels and the scan shift simulation on both final
+  netlists pass.
+- make handoff on the run's databases and S32 and S33: HANDOFF PASS.
+
+Release 1.1's figures are those of the table above. Its open items are those of the
+Status section.
+
 Release 1.0 is commit 09ae19e, tagged v1.0. `make signoff` ran on a clean checkout
 of that commit from an empty build folder, from 01:59 to 07:46 (5 h 46 min) on this machine
 (runs/runs.rst, section 34), and ended with exit status 0:
@@ -200,13 +230,14 @@ The hand-off views come from `make handoff`, which writes GDS, LEF, Liberty at S
 TT and FF, netlists, SPEF and SDC of both levels with a manifest into build/handoff
 from the final databases and each level's sign-off output, and `make handoff-check`,
 which confirms every file of the manifest and the ports of each Liberty and LEF
-against the netlist. They were built in the release run from its databases and S23
-and S24, and on main from T19R after S30 and S31, with the partition's views at the
-clock pins' slew; both checks passed (HANDOFF PASS). Nothing of them is committed. To
+against the netlist. They were built in release 1.0's run from its databases and
+S23 and S24, and in release 1.1's from T19R and S32 and S33, with the partition's
+views at the clock pins' slew; both checks passed (HANDOFF PASS). Nothing of them is committed. To
 build them again: `make signoff`, then `make handoff`.
 
-Every open item of the Status section above that names release 1.0 or its runs
-stands as a listed miss of release 1.0, with its best figure and cause there.
+Every open item of the Status section above stands as a listed miss of release 1.1,
+and each that names release 1.0 or its runs as one of release 1.0, with its best
+figure and cause there.
 
 ## Tools
 
