@@ -125,9 +125,13 @@ figure:
 - The ECO's long-wire step left nets whose far loads stand on more than one side
   of the driver (17 in T19, 15 in T16 to T18); none of them is over the slew limit
   in S27.
-- The partition's flow stamps name the previous stage's stamp by its full path, so a
-  checkout at another path rebuilds the partition from its floorplan; the top's
-  stamps strip the paths.
+- The GDS files that the flows write carry their write dates, and the top's final
+  stage hashes the partition's GDS by content, so whenever the partition's final
+  stage runs again, the top's final stage, ECO, fast stage, trims and retrim run again
+  even when every other file is the same. P18, the partition's flow run again after
+  its stamps lost their paths (78f999d), gave byte-identical databases, netlist and
+  views, and GDS files equal apart from those dates, which were put back from the
+  earlier run (runs/runs.rst, section 38).
 - Model tests with two listed misses: eight equal-power sources at distinct offsets
   leave three lanes 306 to 516 units from their offsets after four iterations, and
   the CORDIC round trip is off by up to 8 units against a target of 4.
