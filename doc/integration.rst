@@ -310,5 +310,6 @@ block's power is that of the sign-off workload simulation at TT, not a measureme
 9 Measured figures
 ==================
 
-The figures of the latest sign-off runs of each level are in runs/runs.rst, section
-20, which also names what is not yet met.
+The figures of the latest sign-off runs of each level, those of release 1.1, are in
+the run records (Kersantite-SFT runs), section 37, "Release 1.1: make signoff at
+b07b684". The Status section of the README names what is not yet met.
